@@ -1,0 +1,149 @@
+Gordes-ULC design review
+========================
+
+The plan was reviewed before design work by independent reads of the
+requirements and the plan, and a second time by reading the plan alone. Each
+finding below was worked through the plan as a concrete case. The plan was
+corrected where a fix is given, and each finding is covered by the test or run
+named in the last column. Runs named ``test=...`` are runs of the top-level
+testbench (see the test plan). Findings R1 to R9 come from the first review,
+S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A one-PRB output buffer is overwritten while the layer stream is held,
+       because the next PRB's first round writes it before the last beats
+       have left.
+     - high
+     - Two-PRB ping-pong buffer. A PRB is issued only when the half it
+       writes has been sent.
+     - ``test=mixed`` with ``m_layer_tready`` alternating and held low for
+       15, 24, 26 and 40 cycles from the start of a drain.
+   * - R2
+     - Without a position window, a partly covered symbol 13 fills all
+       slots, and a descriptor that runs past PRB 90 waits for ever.
+     - high
+     - Positions compared on a ring within a half-ring window. Descriptors
+       are checked when queued and dropped with an error.
+     - ``test=slots`` and ``test=errors``. The handover model includes the
+       wrap and uncovered PRBs.
+   * - R3
+     - A core reset alone clears the loaded flags while the fronthaul
+       carries on, and streams cut in mid-packet resume out of frame.
+     - high
+     - After a core reset each input drops beats through its next TLAST,
+       per antenna group on the sample stream. A descriptor whose set is
+       neither loaded nor loading is dropped with an error.
+     - ``test=core_reset``, resets in a weight packet and in a group's PRB.
+   * - R4
+     - With synchronous reset, gated registers keep power-up values, and
+       handshake outputs can be high while the core is in reset.
+     - high
+     - Clock gate enables forced on in reset. Handshake outputs are cleared
+       on the first clock edge of the reset (see S3). Minimum reset length
+       covers the synchronizer and the crossing.
+     - ``test=core_reset``. Four-state reset simulation with ``core_clk``
+       started after ``core_rst_n`` asserts. Gate-level runs from random
+       starts in sign-off.
+   * - R5
+     - At seven lanes, three-subcarrier rounds leave too few free sample
+       bank cycles for the incoming beats.
+     - medium
+     - Each staging word is read once, in the even cycle of its pair, and
+       held for the odd cycle.
+     - ``test=workload`` at the chosen lane count. A run at ``LANES`` = 7
+       that keeps ``prb_cycles`` at 224. The bank pipeline model.
+   * - R6
+     - A 12 um channel between two weight banks cannot hold the write rows,
+       read registers and hold buffers of a bank pair.
+     - medium
+     - One write row per bank behind a shared assembly register, read
+       registers at the crossbar root, 16 um channels, and SRAMs clocked
+       early in place of hold buffers (see S5).
+     - Placement report of cell density in each weight-bank channel and
+       global-route overflow at the channel mouths. Hold at FF on every
+       SRAM input in sign-off.
+   * - R7
+     - The longest interval between PRBs' last beats reads 274 cycles when a
+       one-layer PRB is followed by a four-layer PRB.
+     - medium
+     - The sustained workload uses four-layer sections. Mixed layer counts
+       are checked for correctness only.
+     - ``test=workload``, figure ``prb_cycles``.
+   * - R8
+     - A flow session with ``scan_en`` held at 1 leaves every gated register
+       unclocked, so shift paths get no hold repair.
+     - medium
+     - The flow reads one SDC with ``scan_en`` free. Case analysis stands
+       only in the sign-off mode SDCs.
+     - Count of unclocked registers in the flow session after the clock
+       tree. Sign-off timing in ``shift`` at FF.
+   * - R9
+     - A cell ceiling of twice the estimate was thought impossible to set.
+     - none
+     - No change. The setting is 100,000 cells and the size check allows 1.5
+       times that.
+     - ``signoff validate`` on the limits file.
+   * - S1
+     - Without a slot number, samples of symbol 1 arriving while the head
+       descriptor is at symbol 10 read as ahead and fill the slots, and
+       samples of a slot without descriptors are combined with the next
+       slot's weights.
+     - high
+     - A 2-bit slot number in the sample TUSER, the descriptor and the
+       layer TUSER. Positions are compared on a ring of 5,096 entries, and
+       the two streams are never more than half of it apart.
+     - ``test=slots``, both cases.
+   * - S2
+     - After a core reset alone the head PRB's first packets are dropped,
+       PRBs ahead of it fill the slots, and the block hangs.
+     - high
+     - A PRB is skipped, with an error count, once some group has started a
+       later position while its part of that PRB is missing.
+     - ``test=skip``, reset between packets and staggered groups.
+   * - S3
+     - Handshake outputs that fall asynchronously with ``core_rst_n`` reach
+       the neighbours' stream registers at an arbitrary point of the cycle.
+     - high
+     - ``s_sample_tready``, ``s_desc_tready`` and ``m_layer_tvalid`` are
+       core flip-flops cleared by the synchronized reset on the first clock
+       edge of the reset, together with the rest of the core.
+     - ``test=core_reset`` checks them from the first edge. Static timing of
+       those outputs in sign-off.
+   * - S4
+     - An AHB access in the first cycle after ``hresetn`` rises is
+       acknowledged while the slave is still in reset, and is lost.
+     - high
+     - The address-phase registers have no reset, and the data phase is
+       extended until the slave's internal reset has ended.
+     - ``test=ahb_reset``, write and read back in the first cycle.
+   * - S5
+     - Delaying the SRAM clock by 60 ps makes the SRAM input hold worse by
+       the same amount on every one of the 990 macro inputs.
+     - medium
+     - The SRAMs are clocked about 60 ps before the registers that drive
+       them, and the cost is charged to the input setup paths.
+     - Clock tree stage. Hold at FF on every SRAM input in sign-off.
+   * - S6
+     - A core reset in the middle of an output packet leaves the compressor
+       with an open packet that merges with the next one.
+     - medium
+     - After each core reset the first beat sent is a lone TLAST beat with
+       the reserved symbol 15, and the compressor discards the packet it
+       ends.
+     - ``test=core_reset``, the sink frames on TLAST.
+
+The first review also found these correct: the 22-bit term and 24-bit
+accumulator widths, the 11-bit total shift to Q1.15, the sample and weight
+address maps, the round counts, the macro sizes and the 240 x 120 um core, the
+pin counts and the setup budgets of the SRAM, crossbar and accumulate paths.
+The IR drop was not judged, because the plan leaves the M7 strap pitch to the
+implementation.
