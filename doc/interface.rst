@@ -209,9 +209,13 @@ bits ``[27:16]`` and Q in bits ``[11:0]``, both Q1.11; the other bits are
 ignored.
 
 Each set has a loaded flag and a count of the queued and active descriptors
-that name it. The header beat of a weight packet is held at the port, with
-``s_desc_tready`` low, while the count of its set is not zero. Each cycle
-held adds one to ``SET_CONFLICT_COUNT``. When the header is accepted, the set
+that name it. The header beat of a weight packet is held in the input buffer
+while its set is loaded and its count is not zero, or while the set's previous
+packet is still being written. The input buffer holds three beats, so
+``s_desc_tready`` falls a few beats after the held header. Each cycle held adds
+one to ``SET_CONFLICT_COUNT``. A set that is neither loaded nor loading, such
+as one whose last packet had the wrong length, is never read, so its header is
+taken at once even while queued descriptors wait for it. When the header is accepted, the set
 is marked not loaded. It is marked loaded once the last row is written into
 the weight memory, a few cycles after the last beat. A weight packet whose
 TLAST does not fall on beat 65 leaves its set not loaded and sets the
@@ -348,7 +352,7 @@ and a read after a write to the same register returns the written value.
    * - 0x008
      - STATUS
      - RO
-     - ``[6:0]`` queue level, 0 to 64. ``[12:8]`` staging slots held, one bit
+     - ``[6:0]`` queue level, the descriptors queued or active, 0 to 64. ``[12:8]`` staging slots held, one bit
        a slot. ``[13]`` a descriptor is active. ``[14]`` the layer stream is
        sending
    * - 0x00C
@@ -394,5 +398,6 @@ and a read after a write to the same register returns the written value.
      - PRBs skipped
 
 Every counter saturates at 0xFFFFFFFF. A clear through CTRL wins over an
-increment in the same cycle. A write to a read-only register is ignored with
+increment, and over a new error, in the same cycle. Events reach the counters
+one cycle after they happen. A write to a read-only register is ignored with
 an OKAY response.

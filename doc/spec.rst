@@ -98,9 +98,11 @@ seven lanes need.
 Each staging slot carries a position tag, a done bit for each antenna group
 and a state (free, filling, complete, active). A packet's first beat looks up
 the slot whose tag equals its position, and allocates the lowest free slot if
-there is none. The input has a registered TREADY and a two-beat skid buffer.
-TREADY falls only when that buffer is full, which happens when no slot is
-free for a new position or when a beat waits for its banks.
+there is none. Every input is registered at the pin, and a three-beat buffer
+behind the pin registers computes each packet's ring index on the way in.
+TREADY is registered and falls only when that buffer could overflow, which
+happens when no slot is free for a new position or when beats wait for their
+banks.
 
 The staging unit compares every held slot that is not active, and every new
 packet, with the head descriptor's next PRB. One that lies behind it is
