@@ -24,7 +24,33 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "gordes_ulc_tb",
+    "files": ["tb/gordes_ulc_tb.sv"],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors_params.hex",
+      "tests/cases/vectors_desc.hex",
+      "tests/cases/vectors_sample.hex",
+      "tests/cases/vectors_expect.hex"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=slots +seed=3",
+      "+test=errors +seed=4",
+      "+test=skip +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ahb_reset +seed=7",
+      "+test=resets +seed=8",
+      "+test=resets +seed=9",
+      "+test=registers",
+      "+test=vectors"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/ulc_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],

@@ -80,16 +80,25 @@ module ulc_ahb_slave (
         end
     end
 
+    // Reset seen at the previous edge
+    reg reset_held;
+
+    always @(posedge hclk) begin
+        reset_held <= ~rst_n;
+    end
+
     // Data phase
     reg [2:0] state;
 
     always @(posedge hclk) begin
         if (!rst_n) begin
-            // Hold the data phase of an access taken in the last reset cycles
+            // Hold the data phase of an access taken in the last reset cycles.
+            // One taken before the reset began is abandoned with the master,
+            // so hreadyout stays high from the first edge of the reset.
             br_req <= 1'b0;
             hresp <= 1'b0;
             hrdata <= 32'd0;
-            if (start | captured) begin
+            if ((start | captured) & reset_held) begin
                 state <= STATE_DATA;
                 hreadyout <= 1'b0;
             end else begin

@@ -1,0 +1,226 @@
+Gordes-ULC test plan
+====================
+
+The top-level testbench ``gordes_ulc_tb`` (``tb/gordes_ulc_tb.sv``) checks
+``gordes_ulc`` at its ports against the interface document, and nothing else.
+It instantiates the block with its default lane count and never looks inside
+it. It is written from the interface document, independently of the RTL.
+
+The testbench
+-------------
+
+The bench models the neighbours of the block and keeps its own scoreboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Model
+     - Behaviour
+   * - FFT bank sample source
+     - Eight antenna groups, each sending a list of PRBs in position order.
+       Beats of different groups interleave at random, a group starts a PRB
+       only while every other group is at most two PRBs behind, and a run
+       can stop groups at chosen PRBs. It honours TREADY and is not reset
+       with the core
+   * - Fronthaul source
+     - Sends descriptors and 65-beat weight packets in the order that a run
+       queues them, including packets of the wrong length and descriptors
+       with every kind of invalid field. It is not reset with the core
+   * - Compressor sink
+     - Frames the layer stream on TLAST, always ready, randomly ready,
+       alternating, or holding TREADY low for a set number of cycles from the
+       start of each drain. It discards the packet that the post-reset beat
+       (symbol 15) ends
+   * - AHB-Lite master
+     - Single and back-to-back transfers, byte and halfword sizes, IDLE and
+       BUSY. It drives IDLE while ``hresetn`` is low and checks the two-cycle
+       ERROR response
+   * - Scoreboard
+     - Computes every expected output from the samples and weights it sent,
+       with the arithmetic of the interface document, and compares each beat
+       of each layer
+
+The bench knows which descriptors the block must accept, because it applies
+the descriptor rules to what it sends, and which PRBs can complete, because
+it knows which sample packets were whole. A PRB that must not be sent (skipped,
+dropped or never covered) is not in the scoreboard, so any output for it fails
+the run. After a core reset every input drops its next packet, so the bench
+sends a packet that the block would reject anyway (a descriptor with layer
+count 0, and one PRB per group behind the first real one).
+
+Checks made in every run:
+
+* every output beat against the scoreboard, and every layer packet for six
+  beats with constant TUSER
+* ``m_layer_tvalid`` held until TREADY, with the beat unchanged while held
+* ``s_sample_tready``, ``s_desc_tready`` and ``m_layer_tvalid`` low from the
+  first ``core_clk`` edge of a core reset until one cycle after the core
+  leaves it
+* exactly one post-reset beat (TLAST, symbol 15, all other TUSER fields 0) as
+  the first beat after each core reset
+* ``hreadyout`` high and ``hresp`` OKAY while ``hresetn`` is low, from the
+  first ``hclk`` edge of the reset
+* a watchdog on simulated time, and a time-out on every wait
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``, prints
+``PROGRESS`` lines and ends with ``BENCH PASS`` or ``BENCH FAIL``. The core
+period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - What it covers
+     - Finding or rule
+   * - workload
+     - Symbol 13 of slot 0 and 20 PRBs of slot 1, four layers, sections of 1
+       to 8 PRBs with a set switch at most PRBs, samples and descriptors at
+       full rate, while the 16 sets of the next slot are written. Prints
+       ``FIGURE prb_cycles`` (the longest interval between consecutive PRBs'
+       last beats after the first four PRBs) and ``FIGURE lane_stall_cycles``
+       (``LANE_STALL_COUNT`` read at the end). This run gives the activity
+       for power
+     - R7, R5 at six lanes, PRB rate
+   * - mixed
+     - Random layer counts, PRB counts and sets with random backpressure,
+       and sets rewritten while queued descriptors name them. Then four
+       layers with TREADY alternating, held low for 15, 24, 26 and 40 cycles
+       from the start of each drain, and held for 700 cycles so that the
+       lanes wait for an output half
+     - R1, set hand-over, ``SET_CONFLICT_COUNT``, ``OUTPUT_STALL_COUNT``
+   * - slots
+     - Symbol 0 partly covered, a gap in descriptors from symbol 0 to
+       symbol 10 while symbol 1 samples arrive, symbol 13 covered only to
+       PRB 85 before the next slot, a slot without descriptors followed by
+       the same PRBs of the next slot, and the wrap from slot 3 to slot 0
+     - R2, positions on the ring
+   * - errors
+     - Descriptors with start 85 and count 10, start 100, count 0 and 92,
+       layer count 0 and 5, symbol 14, start below ``first_prb``, a set not
+       loaded and TLAST low. Weight packets of 40 and 70 beats. Sample
+       packets that end early or late. ERROR flags, counters and their clears
+     - R2, R3, descriptor and length rules
+   * - skip
+     - Core reset while every group is between packets, first at PRBs 12 to
+       14 (staggered) and then at PRB 30, so each group's next packet is
+       dropped. The head PRBs that can never complete are skipped and
+       counted, and a PRB that one group never sends is skipped as well
+     - R3, skip rule, drop after reset
+   * - core_reset
+     - Core reset at its minimum length in beat 30 of a weight packet, in
+       subcarrier 5 of a group's PRB and after beat 3 of a layer packet,
+       while both sources carry on. An AHB read during each reset must get
+       ERROR. The registers read their reset values, the sets are resent and
+       the PRBs ahead of the sample stream must be sent
+     - R3, R4, reset rules
+   * - ahb_reset
+     - ``hresetn`` alone at its minimum length during register writes in
+       mid-traffic, then a read and a write whose address phase is in the
+       first ``hclk`` cycle after ``hresetn`` rises. Traffic must be
+       unaffected
+     - AHB reset rules
+   * - resets
+     - Both resets at their minimum lengths from random traffic at a random
+       cycle, three times. Then a register write with a core reset, an AHB
+       reset and both started at each nanosecond across the transfer, each
+       followed by an access in the first cycle after the reset and a write
+       and read back
+     - R4, bridge hand-over
+   * - registers
+     - Reset values, RW and RO behaviour, unmapped addresses (ERROR), byte
+       and halfword sizes, IDLE and BUSY, back-to-back transfers with an
+       ERROR in the middle, STATUS fields, LOADED, counter and flag clears,
+       a full descriptor queue that then drains, and a core reset that
+       clears the queue
+     - register map
+   * - vectors
+     - The model's cases from ``tests/cases`` (mixed layer counts, random and
+       extreme values, saturation at each step, rounding ties, two invalid
+       descriptors), compared beat by beat with the model as well as with the
+       scoreboard
+     - arithmetic, formats
+
+The vector files are written by ``python3 model/gen_vectors.py`` from the
+reference model ``model/ulc_model.py``. Run it again after you change either
+file and commit the result.
+
+Running the bench
+-----------------
+
+Sign-off runs every entry of ``bench.plusargs`` in ``design.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/gordes_ulc.toml --only lock,design,bench
+
+To run one case yourself, build with Verilator from the project root and
+pass the same arguments:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+       --top-module gordes_ulc_tb -Mdir build/tb -o sim \
+       tb/gordes_ulc_tb.sv rtl/*.v sim/*.v \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/tb/sim +test=mixed +seed=1 +period_ns=1.0
+
+Checks seen to fail
+-------------------
+
+Each kind of check was seen to fail on a copy of the RTL with one fault put
+in by hand. The copies were built and run outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Fault
+     - Runs that fail
+     - First message
+   * - Output rounding by truncation
+     - all data runs
+     - expected I 10312, seen I 10311
+   * - Output not saturated to 16 bits
+     - all data runs
+     - expected I 32767, seen I -31944
+   * - Layer count 5 accepted
+     - errors
+     - wrong data for the PRB that the bad descriptor took
+   * - No drop of the first sample packet after reset
+     - skip, core_reset, registers
+     - unexpected output, wrong ERROR flags
+   * - Skip rule removed
+     - errors, skip
+     - required PRBs still missing (time-out)
+   * - Output half not checked before issue (R1)
+     - mixed
+     - TUSER changed within a layer packet
+   * - Wrong TUSER on the post-reset beat
+     - every run
+     - first beat after a core reset is not the reset beat
+   * - Output register loaded while TREADY is low
+     - every run but workload
+     - layer beat changed while held
+   * - ``s_sample_tready`` not cleared by reset
+     - skip, resets, registers
+     - s_sample_tready 1 during core reset
+   * - AHB slave blind to the core reset
+     - core_reset, resets
+     - AHB read never completes
+
+What is not covered
+-------------------
+
+* R5 asks for a run at ``LANES = 7``. The bench may not override parameters,
+  so that run is not made here.
+* Counter saturation at 0xFFFFFFFF and a clear in the same cycle as an
+  increment are not reached in runs of this length.
+* Reserved register bits are not checked, because the interface document
+  does not give their read value.
+* R4's four-state run from all-X, R6, R8 and R9 are covered outside this
+  bench.
