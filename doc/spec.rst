@@ -38,6 +38,53 @@ The carrier allows 392 cycles per PRB at 1.0 GHz (0.5 ms slot, 14 symbols,
 section with fewer layers takes the same time, and the unused lanes are clock
 gated. ``LANES`` is a parameter of the top level, accepted from 5 to 7.
 
+Size and lane count
+-------------------
+
+The first synthesis at six lanes (ORFS synthesis at the slow corner with
+LVT, RVT and SLVT cells, before scan and repair) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - MAC lanes, six of about 5,180 each
+     - 31,056
+     - 1,836
+   * - Sample staging
+     - 7,679
+     - 1,752
+   * - Output
+     - 7,516
+     - 3,595
+   * - Descriptor input
+     - 3,932
+     - 775
+   * - Weight banks and crossbar
+     - 3,270
+     - 1,250
+   * - AHB registers and bridge (both halves)
+     - 2,349
+     - 409
+   * - Scheduler
+     - 1,477
+     - 316
+   * - Reset synchronizers, top level
+     - 19
+     - 4
+   * - Total, with nine macros
+     - 57,307
+     - 9,939
+
+Five lanes would come nearest the 50,000-cell estimate, at about 52,000
+cells. ``LANES`` is set to 6 all the same, because five lanes take 320 cycles
+a PRB, and the sustained workload must reach 256 cycles a PRB (the
+specification's limit ``bench_prb_cycles``). Six lanes leave 136 of the 392
+cycles that the carrier allows as margin. Seven lanes would add about 5,200
+cells for 224 cycles a PRB.
+
 Data path
 ---------
 
