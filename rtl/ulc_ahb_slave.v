@@ -31,7 +31,7 @@ module ulc_ahb_slave (
     localparam [2:0] STATE_ERROR = 3'd4;
 
     // Registers at words 0 to 4 and 8 to 15
-    function mapped;
+    function automatic mapped;
         input [9:0] word;
         begin
             mapped = (word < 10'd5) | (word[9:3] == 7'd1);

@@ -50,7 +50,7 @@ module ulc_mac_lane #(
         end
     endfunction
 
-    function [28:0] csa_sum;
+    function automatic [28:0] csa_sum;
         input [28:0] a;
         input [28:0] b;
         input [28:0] c;
@@ -59,7 +59,7 @@ module ulc_mac_lane #(
         end
     endfunction
 
-    function [28:0] csa_carry;
+    function automatic [28:0] csa_carry;
         input [28:0] a;
         input [28:0] b;
         input [28:0] c;

@@ -40,7 +40,7 @@ module ulc_sample_stage (
     localparam        ENTRY_BITS = 145;
 
     // Position in the half ring behind the head, [low, high) with wrap
-    function behind_window;
+    function automatic behind_window;
         input [12:0] pos;
         input [12:0] low;
         input [12:0] high;
@@ -55,14 +55,14 @@ module ulc_sample_stage (
     endfunction
 
     // First word of a staging slot, 48 x slot
-    function [7:0] slot_base;
+    function automatic [7:0] slot_base;
         input [2:0] slot;
         begin
             slot_base = {slot, 5'd0} + {slot, 4'd0};
         end
     endfunction
 
-    function [2:0] slot_index;
+    function automatic [2:0] slot_index;
         input [4:0] onehot;
         begin
             slot_index[0] = onehot[1] | onehot[3];
@@ -327,8 +327,11 @@ module ulc_sample_stage (
     assign slot_alloc = alloc_onehot & {5{fifo_pop & beat_new}};
     assign slot_freed = slot_drop | slot_release;
 
-    // Update group state
+    // Update group state. Each group is written at a constant index, because
+    // a part-select at the beat's group becomes a negative shift in the
+    // flattened netlist, which Verilator evaluates as zero.
     integer g;
+    integer p;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -338,31 +341,31 @@ module ulc_sample_stage (
             group_slot <= 24'd0;
             group_started <= 8'd0;
         end else begin
-            // Stop writing into a slot that is being freed
             for (g = 0; g < 8; g = g + 1) begin
+                // Stop writing into a slot that is being freed
                 if (slot_freed[group_slot[3*g +: 3]]) begin
                     group_write[g] <= 1'b0;
                 end
-            end
 
-            if (fifo_pop) begin
-                group_started[beat_group] <= 1'b1;
-                if (beat_dropping) begin
-                    if (beat_last) begin
-                        group_drop[beat_group] <= 1'b0;
-                    end
-                end else begin
-                    if (beat_last | beat_end) begin
-                        group_count[4*beat_group +: 4] <= 4'd0;
+                if (fifo_pop & (beat_group == g)) begin
+                    group_started[g] <= 1'b1;
+                    if (beat_dropping) begin
+                        if (beat_last) begin
+                            group_drop[g] <= 1'b0;
+                        end
                     end else begin
-                        group_count[4*beat_group +: 4] <= beat_count + 4'd1;
-                    end
-                    if (beat_end & ~beat_last) begin
-                        group_drop[beat_group] <= 1'b1;
-                    end
-                    if (beat_first) begin
-                        group_write[beat_group] <= beat_write;
-                        group_slot[3*beat_group +: 3] <= beat_slot;
+                        if (beat_last | beat_end) begin
+                            group_count[4*g +: 4] <= 4'd0;
+                        end else begin
+                            group_count[4*g +: 4] <= beat_count + 4'd1;
+                        end
+                        if (beat_end & ~beat_last) begin
+                            group_drop[g] <= 1'b1;
+                        end
+                        if (beat_first) begin
+                            group_write[g] <= beat_write;
+                            group_slot[3*g +: 3] <= beat_slot;
+                        end
                     end
                 end
             end
@@ -370,8 +373,10 @@ module ulc_sample_stage (
     end
 
     always @(posedge clk) begin
-        if (fifo_pop) begin
-            group_last_pos[13*beat_group +: 13] <= beat_pos;
+        for (p = 0; p < 8; p = p + 1) begin
+            if (fifo_pop & (beat_group == p)) begin
+                group_last_pos[13*p +: 13] <= beat_pos;
+            end
         end
     end
 

@@ -66,7 +66,7 @@ module ulc_scheduler #(
     localparam [5:0] STRIDE = LANES;
 
     // Subcarrier mask of a round from its first output slot
-    function [2:0] round_mask;
+    function automatic [2:0] round_mask;
         input [5:0] base;
         reg   [6:0] last_slot;
         reg   [3:0] high;
@@ -88,7 +88,7 @@ module ulc_scheduler #(
     endfunction
 
     // Lane enables of a round from its first output slot
-    function [LANES-1:0] round_lanes;
+    function automatic [LANES-1:0] round_lanes;
         input [5:0] base;
         input [2:0] layers;
         integer     lane;
@@ -102,7 +102,7 @@ module ulc_scheduler #(
     endfunction
 
     // Ring index of a descriptor's first PRB
-    function [12:0] ring_index;
+    function automatic [12:0] ring_index;
         input [1:0] slot;
         input [3:0] symbol;
         input [6:0] prb;

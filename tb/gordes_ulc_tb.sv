@@ -86,38 +86,78 @@ module gordes_ulc_tb;
     logic [7:0] scan_in;
     wire  [7:0] scan_out;
 
+    // Inputs reach the pins shortly after the clock edge, as the input
+    // delays say, so that registers behind clock gates never race the bench.
+    wire [127:0] s_sample_tdata_pin;
+    wire [15:0] s_sample_tuser_pin;
+    wire s_sample_tlast_pin;
+    wire s_sample_tvalid_pin;
+    wire [63:0] s_desc_tdata_pin;
+    wire s_desc_tdest_pin;
+    wire s_desc_tlast_pin;
+    wire s_desc_tvalid_pin;
+    wire m_layer_tready_pin;
+    wire hsel_pin;
+    wire [11:0] haddr_pin;
+    wire [1:0] htrans_pin;
+    wire hwrite_pin;
+    wire [2:0] hsize_pin;
+    wire [31:0] hwdata_pin;
+    wire hready_pin;
+    wire scan_en_pin;
+    wire [7:0] scan_in_pin;
+
+    assign #(0.05) s_sample_tdata_pin = s_sample_tdata;
+    assign #(0.05) s_sample_tuser_pin = s_sample_tuser;
+    assign #(0.05) s_sample_tlast_pin = s_sample_tlast;
+    assign #(0.05) s_sample_tvalid_pin = s_sample_tvalid;
+    assign #(0.05) s_desc_tdata_pin = s_desc_tdata;
+    assign #(0.05) s_desc_tdest_pin = s_desc_tdest;
+    assign #(0.05) s_desc_tlast_pin = s_desc_tlast;
+    assign #(0.05) s_desc_tvalid_pin = s_desc_tvalid;
+    assign #(0.05) m_layer_tready_pin = m_layer_tready;
+    assign #(0.05) hsel_pin = hsel;
+    assign #(0.05) haddr_pin = haddr;
+    assign #(0.05) htrans_pin = htrans;
+    assign #(0.05) hwrite_pin = hwrite;
+    assign #(0.05) hsize_pin = hsize;
+    assign #(0.05) hwdata_pin = hwdata;
+    assign #(0.05) hready_pin = hready;
+    assign #(0.05) scan_en_pin = scan_en;
+    assign #(0.05) scan_in_pin = scan_in;
+
     gordes_ulc dut (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .hclk            (hclk),
         .hresetn         (hresetn),
-        .s_sample_tdata  (s_sample_tdata),
-        .s_sample_tuser  (s_sample_tuser),
-        .s_sample_tlast  (s_sample_tlast),
-        .s_sample_tvalid (s_sample_tvalid),
+        .s_sample_tdata  (s_sample_tdata_pin),
+        .s_sample_tuser  (s_sample_tuser_pin),
+        .s_sample_tlast  (s_sample_tlast_pin),
+        .s_sample_tvalid (s_sample_tvalid_pin),
         .s_sample_tready (s_sample_tready),
-        .s_desc_tdata    (s_desc_tdata),
-        .s_desc_tdest    (s_desc_tdest),
-        .s_desc_tlast    (s_desc_tlast),
-        .s_desc_tvalid   (s_desc_tvalid),
+        .s_desc_tdata    (s_desc_tdata_pin),
+        .s_desc_tdest    (s_desc_tdest_pin),
+        .s_desc_tlast    (s_desc_tlast_pin),
+        .s_desc_tvalid   (s_desc_tvalid_pin),
         .s_desc_tready   (s_desc_tready),
         .m_layer_tdata   (m_layer_tdata),
         .m_layer_tuser   (m_layer_tuser),
         .m_layer_tlast   (m_layer_tlast),
         .m_layer_tvalid  (m_layer_tvalid),
-        .m_layer_tready  (m_layer_tready),
-        .hsel            (hsel),
-        .haddr           (haddr),
-        .htrans          (htrans),
-        .hwrite          (hwrite),
-        .hsize           (hsize),
-        .hwdata          (hwdata),
-        .hready          (hready),
+        .m_layer_tready  (m_layer_tready_pin),
+        .hsel            (hsel_pin),
+        .haddr           (haddr_pin),
+        .htrans          (htrans_pin),
+        .hwrite          (hwrite_pin),
+        .hsize           (hsize_pin),
+        .hwdata          (hwdata_pin),
+        .hready          (hready_pin),
         .hreadyout       (hreadyout),
         .hresp           (hresp),
         .hrdata          (hrdata),
-        .scan_en         (scan_en),
-        .scan_in         (scan_in),
+        .scan_en         (scan_en_pin),
+        .scan_in         (scan_in_pin),
         .scan_out        (scan_out)
     );
 
