@@ -1,0 +1,198 @@
+# Gordes-ULC clock tree
+
+source flow/scripts/load.tcl
+load_stage place.odb
+set_flow_dont_use
+set_flow_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+source flow/scripts/clock_arrival.tcl
+
+# Estimate clock wires as M5. The platform's clock figure of 51 ohm/um is nearly three times M5's and
+# sizes the tree for wires that it never gets.
+set_wire_rc -clock -layer M5
+
+# Upsize the clock gates to ICGx4 in LVT, the flavour of the flip-flops and clock buffers. The RTL's
+# ICGx1 in RVT drives its branch so slowly that gated branches arrive up to 60 ps apart.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        lappend gates $inst
+    }
+}
+puts "Clock tree: [llength $gates] clock gates upsized to ICGx4_ASAP7_75t_L"
+
+# Move each clock gate to the centre of its flip-flops, so that it sits at the leaves of the tree
+set moved 0
+foreach inst $gates {
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm $sinks {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} continue
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
+    if {hypot($x - [$box xMin], $y - [$box yMin]) > 5.0 * $dbu} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "Clock tree: $moved clock gates moved to the centre of their flip-flops"
+detailed_placement
+
+# Take the SRAM clock pins off the net. The tree builder would put them on a macro tree of their own,
+# balanced against the registers only coarsely, and they join the register tree after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend sram_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Build the trees of core_clk and hclk from their pins on the north edge. The root is a BUFx16f
+# under the pin. The tree takes BUFx8 and BUFx12f in LVT, which drive the 50 um clusters with edges
+# under 60 ps and keep the tree out of the SLVT budget. The clock gates form the builder's macro
+# tree, clustered like flip-flops, so that their branches start close to them.
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 50 \
+    -macro_clustering_size 16 \
+    -macro_clustering_max_diameter 80 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source flow/scripts/clock_branches.tcl
+set taps [tree_taps]
+set taps_report [open $reports/cts_taps.txt w]
+dict for {tap arrivals} $taps {
+    set box [$tap getBBox]
+    puts $taps_report [format "%-48s %8.1f ps at SS %8.1f ps at FF, at %.1f %.1f um" [$tap getName] \
+        [dict get $arrivals slow] [dict get $arrivals fast] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+close $taps_report
+
+# Hang each SRAM on the tree 60 ps at FF ahead of the registers that drive its inputs. Their clock-to-
+# output then covers the SRAM's 50 ps input hold without hold buffers, and the input setup paths pay.
+# The branch's leaf buffer, a BUFx6f, stands outside the macro's halo beside its clock pins.
+set sram_lead 60.0
+set macro_pins {}
+foreach iterm $sram_pins {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set branches {}
+set sram_report {}
+dict for {name iterms} $macro_pins {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    set launch {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+        if {[get_property $pin is_clock]} {
+            lappend launch [clock_arrival $pin fast core_clk]
+        }
+    }
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set pin_x [expr {$pin_x + $x / double([llength $iterms])}]
+        set pin_y [expr {$pin_y + $y / double([llength $iterms])}]
+    }
+    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - round(4.0 * $dbu)}]
+    } else {
+        set x [expr {[$macro_box xMax] + round(3.0 * $dbu)}]
+    }
+    set y [expr {min(round($pin_y), [[$block getCoreArea] yMax] - round(1.0 * $dbu))}]
+    set branch_name "sram_clk_[dict size $branches]"
+    set driver [make_branch $branch_name $iterms BUFx6f_ASAP7_75t_L $x $y]
+    dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] \
+        target [expr {[mean $launch] - $sram_lead}]]
+    lappend sram_report [list $name [mean $launch] $branch_name]
+}
+set reached [tune_branches $branches $taps fast 5.0]
+foreach entry $sram_report {
+    lassign $entry name launch branch_name
+    lassign [dict get $reached $branch_name] tap arrival
+    puts [format "Clock tree: %s hung on %s, input registers at %.1f ps, SRAM at %.1f ps at FF" \
+        $name [$tap getName] $launch $arrival]
+}
+
+# Hold the port registers near the mean arrival of the tree. Those more than 20 ps late at SS, on a
+# leaf of their own that no clock gate drives, move to a branch that arrives at the mean.
+set arrivals [register_arrivals slow core_clk]
+set mean_arrival [mean [dict values $arrivals]]
+set late {}
+foreach pin [port_register_clock_pins] {
+    set time [clock_arrival $pin slow core_clk]
+    if {$time eq "" || $time - $mean_arrival <= 20.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend late [[$iterm getNet] getName] $iterm
+}
+set branches {}
+dict for {net_name iterms} $late {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set branch_name "port_clk_[dict size $branches]"
+    set driver [make_branch $branch_name $iterms BUFx8_ASAP7_75t_L \
+        [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+    dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] target $mean_arrival]
+    puts "Clock tree: [llength $iterms] port registers of $net_name move to $branch_name"
+}
+if {[dict size $branches]} {
+    set reached [tune_branches $branches $taps slow 5.0]
+    dict for {branch_name result} $reached {
+        lassign $result tap arrival
+        puts [format "Clock tree: %s hung on %s, at %.1f ps at SS against a mean of %.1f ps" \
+            $branch_name [$tap getName] $arrival $mean_arrival]
+    }
+}
+
+# Time with propagated clocks, port budgets from the mean arrival of the tree
+set ::clock_tree_built 1
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/gordes_ulc.sdc"}]
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Repair slew and capacitance, then setup at SS and hold at FF with 5 ps of margin for sign-off's extraction
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# Save, then report
+save_stage cts
+estimate_parasitics -placement
+source flow/scripts/cts_reports.tcl

@@ -1,0 +1,87 @@
+# Gordes-ULC sign-off
+
+include = "signoff/gordes_ulc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes: scan_en held by case analysis in each
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop but the reset synchronizers for a scan flip-flop and stitches the chains after placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers/br_ack*"]
+to = ["u_ahb_slave/u_ack_sync/sync_first*"]
+reason = "bridge acknowledge into the AHB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave/br_req*"]
+to = ["u_registers/u_req_sync/sync_first*"]
+reason = "bridge request into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset/sync_last*"]
+to = ["u_ahb_slave/u_core_reset_sync/sync_first*"]
+reason = "core reset state into the AHB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_reset/sync_last*"]
+to = ["u_registers/u_ahb_reset_sync/sync_first*"]
+reason = "AHB reset state into the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave/br_addr*", "u_ahb_slave/br_write*", "u_ahb_slave/br_wdata*"]
+reason = "address, write flag and write data are held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers/br_rdata*"]
+reason = "read data is held stable while the synchronized acknowledge is high"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its two-flop reset synchronizer"
+
+# Resets in shift mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "asynchronous reset ports, each into its two-flop reset synchronizer, which stays off the chains"
