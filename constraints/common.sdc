@@ -109,8 +109,11 @@ set_output_delay {*}$hclk_outside -max $scan_hclk_budget [get_ports {scan_out[7]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 
 # Time scan_en against core_clk alone. An hclk copy of it would start an hclk to core_clk path on every
-# core register, which the crossing bound below would then take.
-set_input_delay {*}$core_outside -max $scan_core_budget [get_ports scan_en]
+# core register, which the crossing bound below would then take. The flow times scan_en at the core
+# period, where it never switches (sign-off times it in shift mode), so there it gets no input delay
+# and its buffer tree has the whole period.
+set scan_en_budget [expr {$sdc_mode eq "flow" ? 0 : $scan_core_budget}]
+set_input_delay {*}$core_outside -max $scan_en_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Asynchronous resets

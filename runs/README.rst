@@ -80,4 +80,18 @@ cross an SRAM rest on its typical-only view and are estimates.
      - Same scripts on the committed RTL. Setup repair started at -1,865 ps
        on the scan enable pins and ended at -156 ps with 5,473 endpoints
        failing, all seen on SE pins at the top of the list. The ``scan_en``
-       tree was not rebuilt as in run 4. Not yet diagnosed
+       tree was not rebuilt as in run 4 (`First placement of the full
+       design <2026-12-23-first-placement.rst>`_)
+   * - 6
+     - this commit, 2026-12-23 22:29
+     - placement
+     - -3.3
+     - -63.3
+     - -12.0
+     - 0
+     -
+     - 8,818
+     - Placement and repair again from run 5's global placement, with
+       ``scan_en`` given no input delay in the flow SDC. 55.7% utilization,
+       SLVT 26.6%. Every failing endpoint is a scan enable pin; functional
+       paths have +128 ps or more. Picture ``place.png``

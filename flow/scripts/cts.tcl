@@ -82,6 +82,10 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter 80 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Buffer the clock wires longer than 80 um. A gate whose flip-flops lie far apart (u_scheduler's
+# record gate spans 140 um) otherwise ends in a leaf with a 120 ps edge at SS.
+repair_clock_nets -max_wire_length 80
 estimate_parasitics -placement
 
 source flow/scripts/clock_branches.tcl
@@ -96,7 +100,8 @@ close $taps_report
 
 # Hang each SRAM on the tree 60 ps at FF ahead of the registers that drive its inputs. Their clock-to-
 # output then covers the SRAM's 50 ps input hold without hold buffers, and the input setup paths pay.
-# The branch's leaf buffer, a BUFx6f, stands outside the macro's halo beside its clock pins.
+# The branch's leaf buffer, a BUFx12f for the pin capacitance of the macros, stands outside the
+# macro's halo beside its clock pins.
 set sram_lead 60.0
 set macro_pins {}
 foreach iterm $sram_pins {
@@ -127,7 +132,7 @@ dict for {name iterms} $macro_pins {
     }
     set y [expr {min(round($pin_y), [[$block getCoreArea] yMax] - round(1.0 * $dbu))}]
     set branch_name "sram_clk_[dict size $branches]"
-    set driver [make_branch $branch_name $iterms BUFx6f_ASAP7_75t_L $x $y]
+    set driver [make_branch $branch_name $iterms BUFx12f_ASAP7_75t_L $x $y]
     dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] \
         target [expr {[mean $launch] - $sram_lead}]]
     lappend sram_report [list $name [mean $launch] $branch_name]

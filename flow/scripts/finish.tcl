@@ -4,9 +4,13 @@ source flow/scripts/load.tcl
 load_stage route.odb
 set block [ord::get_db_block]
 
-# Fill every row. Only plain fillers go in after routing, because the decap cells carry M1 shapes
-# that can break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every row, each gap with fillers of its neighbours' flavour. Only plain fillers go in after
+# routing, because the decap cells carry M1 shapes that can break spacing to the routed wires.
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Connect the supplies of every cell, fillers and the tree's buffers too

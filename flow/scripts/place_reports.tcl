@@ -42,9 +42,9 @@ proc worst {scene delay} {
 set setup_slow [worst slow max]
 set hold_fast [worst fast min]
 note [format "Setup WNS at SS: %.1f ps" $setup_slow]
-note [format "Setup TNS: %.1f ps" [sta::total_negative_slack_cmd max]]
+note [format "Setup TNS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 note [format "Hold WNS at FF: %.1f ps" $hold_fast]
-note [format "Hold TNS: %.1f ps" [sta::total_negative_slack_cmd min]]
+note [format "Hold TNS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} \
     -format full_clock_expanded > $reports/place_setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/place_hold_fast.txt

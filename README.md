@@ -9,31 +9,29 @@ six MAC lanes, nine SRAM macros and about 57,000 cells.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed design of run 4 in [runs](runs/README.rst): sample
+The picture shows the placed design of run 6 in [runs](runs/README.rst): sample
 banks on the west, weight banks in the north-east, the descriptor queue in the
 south-middle, cells coloured by unit.
 
 **Status.** The design is placed, not routed, and not signed off. The RTL is
-complete at full size and the testbench passes. Run 4 met setup at SS after
-placement. Run 5, the same scripts on the committed RTL, ended at -156 ps on
-the scan enable pins, because the ``scan_en`` buffer tree was not rebuilt;
-that regression is open. The clock tree, routing and GDS stages are written but have not
-completed a run, so no figure below comes from a routed layout.
+complete at full size and the testbench passes. After placement the worst
+setup slack at SS is -3.3 ps, all of it on scan enable pins, which the flow
+times at the core period. The clock tree, routing and GDS stages are written
+but have not completed a run, so no figure below comes from a routed layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | worst setup slack +3.9 ps after placement, ideal clocks | run 4 |
-| Hold at FF | met | -12.2 ps after placement, ideal clocks, before the tree | run 4 |
+| Core clock | 1.0 GHz at SS | worst setup slack -3.3 ps after placement (scan enable pins; functional paths +128 ps), ideal clocks | run 6 |
+| Hold at FF | met | -12.0 ps after placement, ideal clocks, before the tree | run 6 |
 | Sustained rate | 256 cycles a PRB | `prb_cycles` 256 | bench, `test=workload` |
 | Lane stalls | 0 | `lane_stall_cycles` 0 | bench, `test=workload` |
-| SLVT share | at most 32% of cells | 26.5% | run 4 |
-| Outline | 2:1 at 53% utilization | 2:1, 53% at the floorplan, 55.2% after placement | run 4 |
-| Global-route overflow | 0 | 0 gcells | run 4 |
+| SLVT share | at most 32% of cells | 26.6% | run 6 |
+| Outline | 2:1 at 53% utilization | 250.56 x 125.28 um core, 52.9% at the floorplan, 55.7% after placement | run 6 |
+| Global-route overflow | 0 | 0 gcells | run 6 |
 | Setup with extracted parasitics, IR drop, DRC, LVS | met | not run | |
 
-Figures of run 4 come from the RTL before commit 60d1f6f, which rewrote the
-staging unit's group-state update without changing its function (proved
-equal by induction in Yosys).
+Figures of run 6 come from the commit that added them, on a global placement
+made before the flow SDC change that it records.
 
 ## Using it
 
