@@ -3,7 +3,8 @@ First placement of the full design
 
 The RTL of 2026-12-23 (all units present, ``LANES`` = 6) was synthesized,
 floorplanned, given its power grid and scan flip-flops, placed, stitched and
-repaired at both corners. Runs 4 to 6 of the run table come from it.
+repaired at both corners. Runs 4 to 6 of the run table come from it, and the
+figures below are those of run 6 unless named.
 
 Synthesis gave 57,283 cells and 7,956 um2 of standard cells, which with
 8,661 um2 of macros sized the core at 250.56 x 125.28 um (52.94% at the
@@ -70,10 +71,46 @@ worse (-215.8 ps), and ``-buffer_gain`` is no longer supported. Because
 ``scan_en`` never switches in functional operation and sign-off times it in
 shift mode only (4 ns budget of a 10 ns period), the flow SDC now gives it no
 input delay, so that its tree has the whole core period. The func and shift
-SDCs keep 40%. A balanced scan enable tree belongs to the clock tree stage and
-is not built yet.
+SDCs keep 40%. Run 6 repaired run 5's global placement again with that
+setting (the global placement itself was not redone):
+
+.. code-block:: text
+
+      Iter | ... |    WNS    | ... |  Viol | Worst
+        0* | ... | -1464.537 | ... |  6474 | u_output/gen_half\[0\].gen_layer ... SE
+     final | ... |    -2.843 | ... |    33 | u_output/gen_half\[0\].gen_layer ... SE
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, SS and FF
+     - Run 5
+     - Run 6
+   * - Worst setup slack
+     - -156.3 ps (``scan_en``)
+     - -3.3 ps (``scan_en``)
+   * - Setup TNS
+     - not recorded
+     - -63.3 ps
+   * - Worst functional setup slack
+     - +128.3 ps
+     - +128.3 ps
+   * - Worst hold slack at FF
+     - -12.0 ps
+     - -12.0 ps
+   * - Utilization, SLVT share
+     - 55.7%, 26.8%
+     - 55.7%, 26.6%
+
+The scan enable is still a chain of buffers. A balanced tree for it belongs to
+the clock tree stage and is not built yet.
 
 Hold at FF with ideal clocks is -12.0 ps, on the weight banks' write data into
 the SRAMs' 50 ps input hold (``write_row[2]`` to ``u_bank_1/u_macro``). It is
 left to the early SRAM clock branch of the clock tree stage and was not
 repaired here.
+
+With a scratch copy of ``signoff/gordes_ulc.toml`` whose ``files.odb`` named
+this placed database, ``signoff run --only crossings`` passed (10 of 10 items).
+Every ``[[crossing]]`` entry matched, and no crossing was left unlisted. The
+shift mode was not searched, as it only shifts the chains.

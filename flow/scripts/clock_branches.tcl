@@ -84,20 +84,21 @@ proc hang_branch {driver tap} {
 
 # Hang every branch on the tree buffer whose arrival, plus the branch's delay, is nearest its target.
 # branches is a dict of name and {driver, pin, target}, pin a sink whose arrival is measured, in the
-# scene given. Each round legalizes, measures and corrects each branch's delay. Returns each branch's
-# tree buffer and the arrival reached.
+# scene given. Each round tries a tree buffer not tried before, legalizes, measures and corrects the
+# branch's delay. Returns each branch's best tree buffer and the arrival reached.
 proc tune_branches {branches taps scene tolerance} {
     set state {}
     dict for {name branch} $branches {
-        dict set state $name [dict merge $branch [dict create delay 40.0 best {}]]
+        dict set state $name [dict merge $branch [dict create delay 40.0 best {} tried {}]]
     }
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set open 0
         dict for {name branch} $state {
             dict with branch {}
             if {[llength $best] && abs([lindex $best 1] - $target) <= $tolerance} continue
             set choice {}
             dict for {tap arrivals} $taps {
+                if {$tap in $tried} continue
                 set error [expr {abs([dict get $arrivals $scene] + $delay - $target)}]
                 if {![llength $choice] || $error < [lindex $choice 1]} {
                     set choice [list $tap $error]
@@ -105,6 +106,7 @@ proc tune_branches {branches taps scene tolerance} {
             }
             hang_branch $driver [lindex $choice 0]
             dict set state $name tap [lindex $choice 0]
+            dict set state $name tried [linsert $tried end [lindex $choice 0]]
             incr open
         }
         if {$open == 0} break

@@ -145,8 +145,9 @@ foreach entry $sram_report {
         $name [$tap getName] $launch $arrival]
 }
 
-# Hold the port registers near the mean arrival of the tree. Those more than 20 ps late at SS, on a
-# leaf of their own that no clock gate drives, move to a branch that arrives at the mean.
+# Hold the port registers near the mean arrival of the tree. Those more than 20 ps late at SS move to
+# a branch that arrives at the mean, if their leaf hangs on the free tree. A register behind a clock
+# gate stays where it is, or it would lose its gating.
 set arrivals [register_arrivals slow core_clk]
 set mean_arrival [mean [dict values $arrivals]]
 set late {}
@@ -155,7 +156,7 @@ foreach pin [port_register_clock_pins] {
     if {$time eq "" || $time - $mean_arrival <= 20.0} continue
     set iterm [sta::sta_to_db_pin $pin]
     set driver [net_driver [$iterm getNet]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {$driver eq "" || ![dict exists $taps $driver]} continue
     dict lappend late [[$iterm getNet] getName] $iterm
 }
 set branches {}

@@ -170,7 +170,7 @@ proc remove_dead {net} {
 
 # Stitch QN to SI and connect the ports; SDFH has only QN, so every stage inverts
 set report [open $flow_dir/scan_chains.txt w]
-puts $report "# Scan chains of [file tail $flow_dir]/place.odb, written by flow/scripts/scan_stitch.tcl"
+puts $report "# Scan chains of $flow_dir/place.odb, written by flow/scripts/scan_stitch.tcl"
 puts $report "# chain scan_in scan_out clock length inverted"
 for {set index 0} {$index < 8} {incr index} {
     set order [lindex $chains $index]
