@@ -97,6 +97,11 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 endif
 
+# Seven-lane variant: bench and synthesis
+ifneq ($(wildcard flow/lanes7.mk),)
+include flow/lanes7.mk
+endif
+
 # The continuous-integration run: bench, coverage and mutants on the RTL,
 # the flow through placement, the early sign-off run and the floorplan rules
 .PHONY: ci ci-function

@@ -4,7 +4,14 @@ Gordes-ULC test plan
 The top-level testbench ``gordes_ulc_tb`` (``tb/gordes_ulc_tb.sv``) checks
 ``gordes_ulc`` at its ports against the interface document, and nothing else.
 It instantiates the block with its default lane count and never looks inside
-it. It is written from the interface document, independently of the RTL.
+it. It is written from the interface document, independently of the RTL, and
+nothing in it depends on the lane count.
+
+The top level takes the default of ``LANES`` from the define ``ULC_LANES``,
+which is 6 when no build sets it. The sign-off configuration
+``signoff/gordes_ulc_lanes7.toml`` reads ``signoff/gordes_ulc_lanes7.json``,
+which is ``design.json`` with ``ULC_LANES`` defined as 7, so the same bench
+runs at seven lanes with the goal ``bench_prb_cycles`` of at most 224.
 
 The testbench
 -------------
@@ -85,7 +92,7 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        last beats after the first four PRBs) and ``FIGURE lane_stall_cycles``
        (``LANE_STALL_COUNT`` read at the end). This run gives the activity
        for power
-     - R7, R5 at six lanes, PRB rate
+     - R7, R5 at six and seven lanes, PRB rate
    * - mixed
      - Random layer counts, PRB counts and sets with random backpressure,
        and sets rewritten while queued descriptors name them. Then four
@@ -109,8 +116,16 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
      - Core reset while every group is between packets, first at PRBs 12 to
        14 (staggered) and then at PRB 30, so each group's next packet is
        dropped. The head PRBs that can never complete are skipped and
-       counted, and a PRB that one group never sends is skipped as well
-     - R3, skip rule, drop after reset
+       counted, and a PRB that one group never sends is skipped as well.
+       Then three core resets with the groups apart, with a descriptor over
+       PRBs p to p + 8 sent after the reset: group 7 at subcarrier 6 of p
+       and the others past p (two PRBs skipped) or past p + 1 (three
+       skipped), and groups 0 to 6 at subcarrier 6 of p with group 7 at
+       subcarrier 6 of p + 1. In the last case the groups only finish their
+       cut packets, which are dropped, and PRB p must be skipped while the
+       sample stream is stopped
+     - R3, S2, skip rule, drop after reset, position rule of the protocol
+       models (decision 3)
    * - core_reset
      - Core reset at its minimum length in beat 30 of a weight packet, in
        subcarrier 5 of a group's PRB and after beat 3 of a layer packet,
@@ -122,8 +137,10 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
      - ``hresetn`` alone at its minimum length during register writes in
        mid-traffic, then a read and a write whose address phase is in the
        first ``hclk`` cycle after ``hresetn`` rises. Traffic must be
-       unaffected
-     - AHB reset rules
+       unaffected. Then an unmapped read in that first cycle, whose two
+       ERROR cycles must follow exactly two wait cycles, because the slave
+       leaves reset on the second ``hclk`` edge after ``hresetn`` rises
+     - AHB reset rules, S4
    * - resets
      - Both resets at their minimum lengths from random traffic at a random
        cycle, three times. Then a register write with a core reset, an AHB
@@ -135,9 +152,10 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
      - Reset values, RW and RO behaviour, unmapped addresses (ERROR), byte
        and halfword sizes, IDLE and BUSY, back-to-back transfers with an
        ERROR in the middle, STATUS fields, LOADED, counter and flag clears,
-       a full descriptor queue that then drains, and a core reset that
-       clears the queue
-     - register map
+       a full descriptor queue that then drains, every set rewritten twice
+       while no descriptor names it (``SET_CONFLICT_COUNT`` must not move),
+       and a core reset that clears the queue
+     - register map, set counts
    * - vectors
      - The model's cases from ``tests/cases`` (mixed layer counts, random and
        extreme values, saturation at each step, rounding ties, two invalid
@@ -158,6 +176,12 @@ Sign-off runs every entry of ``bench.plusargs`` in ``design.json``:
 
    signoff run signoff/gordes_ulc.toml --only lock,design,bench
 
+The same runs at seven lanes:
+
+.. code-block:: sh
+
+   signoff run signoff/gordes_ulc_lanes7.toml --only design,bench
+
 To run one case yourself, build with Verilator from the project root and
 pass the same arguments:
 
@@ -168,6 +192,8 @@ pass the same arguments:
        tb/gordes_ulc_tb.sv rtl/*.v sim/*.v \
        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/tb/sim +test=mixed +seed=1 +period_ns=1.0
+
+Add ``-DULC_LANES=7`` to the ``verilator`` line for seven lanes.
 
 Checks seen to fail
 -------------------
@@ -212,14 +238,27 @@ in by hand. The copies were built and run outside the repository.
    * - AHB slave blind to the core reset
      - core_reset, resets
      - AHB read never completes
+   * - Skip-rule position taken only from kept first beats
+     - skip
+     - PRB_SKIP_COUNT with the stream stopped reads 0, expected 1
+   * - Set count of set 26 falling in every cycle
+     - registers
+     - SET_CONFLICT_COUNT after rewriting unused sets reads 0x59
+   * - AHB reset synchronizer with one stage
+     - ahb_reset
+     - ERROR from data cycle 2, expected 3
 
 What is not covered
 -------------------
 
-* R5 asks for a run at ``LANES = 7``. The bench may not override parameters,
-  so that run is not made here.
-* Counter saturation at 0xFFFFFFFF and a clear in the same cycle as an
-  increment are not reached in runs of this length.
+* Counter bit 31 and saturation at 0xFFFFFFFF are not reached, because the
+  counters are read-only and bit 31 needs 2^31 events (at least 2.1 s of
+  simulated time at one event a cycle). A clear in the same cycle as an
+  increment is not aimed at.
+* Whether a register write is performed when ``hresetn`` falls within about
+  one ``core_clk`` cycle of the bridge request is left open by the interface
+  document, so the bench accepts the old or the new value. The core's copy
+  of the AHB reset state decides only that case, and no run checks it.
 * Reserved register bits are not checked, because the interface document
   does not give their read value.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this

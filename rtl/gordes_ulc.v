@@ -1,7 +1,12 @@
 // Gordes-ULC top level
 
+// Lane count, 6 unless the build defines ULC_LANES
+`ifndef ULC_LANES
+`define ULC_LANES 6
+`endif
+
 module gordes_ulc #(
-    parameter LANES = 6
+    parameter LANES = `ULC_LANES
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -699,6 +699,7 @@ module gordes_ulc_tb;
     bit grp_drop [0:7];
     bit grp_cut [0:7];
     int grp_stop [0:7];
+    int grp_pause [0:7];
     int fft_top;
     int fft_tag_next;
     bit fft_run;
@@ -738,12 +739,17 @@ module gordes_ulc_tb;
         end
     endtask
 
+    // a group waits before subcarrier 6 of the list entry that grp_pause names
+    function automatic bit fft_paused(input int g);
+        return grp_beat[g] == 6 && grp_entry[g] == grp_pause[g];
+    endfunction
+
     function automatic int fft_choose();
         int candidates [0:7];
         int n;
         n = 0;
         for (int g = 0; g < group_count; g++) begin
-            if (grp_beat[g] >= 0 || fft_can_start(g)) begin
+            if ((grp_beat[g] >= 0 && !fft_paused(g)) || (grp_beat[g] < 0 && fft_can_start(g))) begin
                 candidates[n] = g;
                 n = n + 1;
             end
@@ -860,6 +866,19 @@ module gordes_ulc_tb;
                 return 0;
             end
             if (grp_next[g] < fft_list.size() && grp_next[g] < grp_stop[g]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    // every group paused in its packet or unable to start one
+    function automatic bit fft_parked();
+        if (fft_pending) begin
+            return 0;
+        end
+        for (int g = 0; g < group_count; g++) begin
+            if (grp_beat[g] >= 0 ? !fft_paused(g) : fft_can_start(g)) begin
                 return 0;
             end
         end
@@ -1941,6 +1960,105 @@ module gordes_ulc_tb;
             if (v[12:8] != 0) begin
                 fail($sformatf("staging slots %b still held after the skipped PRBs", v[12:8]));
             end
+
+            reset_groups_apart(3, 5, 0);
+            reset_groups_apart(4, 6, 1);
+            reset_dropped_only(5, 7);
+        endtask
+
+        // send PRBs 0 to p - 1 of a symbol, then leave the groups where the list entries say
+        static task place_groups(input int symbol, input int p, input string what);
+            int n;
+            add_desc(0, symbol, 0, p, 4, 1);
+            wait_outputs(20000, what);
+            n = 0;
+            while (!fft_parked() && n < 20000) begin
+                @(posedge core_clk);
+                n = n + 1;
+            end
+            if (!fft_parked()) begin
+                fail($sformatf("%s: groups never reached their places", what));
+            end
+            reset_offset();
+            core_reset_pulse();
+            wait_core(10);
+            wait_bridge(what);
+        endtask
+
+        // Core reset with group 7 at subcarrier 6 of PRB p and groups 0 to 6 past PRB p + lead.
+        // Group 7 loses the rest of p and the others lose p + lead + 1, so p to p + lead + 1 are skipped.
+        static task reset_groups_apart(input int symbol, input int p, input int lead);
+            int base;
+            string what;
+            what = $sformatf("symbol %0d, group 7 in PRB %0d, groups 0 to 6 past PRB %0d", symbol, p, p + lead);
+            progress($sformatf("%s, core reset", what));
+            base = fft_list.size();
+            fft_add(0, symbol, 0, p + 8);
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = base + p + lead + 1;
+            end
+            grp_stop[7] = base + p + 1;
+            grp_pause[7] = base + p;
+            place_groups(symbol, p, what);
+
+            // every group carries on at once, and the descriptor follows the set
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = 1 << 30;
+                grp_pause[g] = -1;
+            end
+            start_core(0);
+            load_sets(32'h00000002);
+            add_desc(0, symbol, p, 9, 4, 1, p + lead + 2, p + lead + 2);
+            wait_outputs(20000, what);
+            wait_fft_idle(20000, what);
+            wait_core(300);
+            reg_check(PRB_SKIP_COUNT, lead + 2, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
+            reg_check(PRB_COUNT, 7 - lead, 32'hffffffff, {what, ": PRB_COUNT"});
+            reg_check(ERROR, 32'h2, 32'hf, {what, ": ERROR"});
+        endtask
+
+        // Core reset with groups 0 to 6 at subcarrier 6 of PRB p and group 7 at subcarrier 6 of p + 1.
+        // The rest of those packets is dropped and the stream then stops, so only the dropped beats
+        // of group 7 show that p can never complete.
+        static task reset_dropped_only(input int symbol, input int p);
+            int base;
+            string what;
+            what = $sformatf("symbol %0d, groups in PRBs %0d and %0d", symbol, p, p + 1);
+            progress($sformatf("%s, core reset", what));
+            base = fft_list.size();
+            fft_add(0, symbol, 0, p + 8);
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = base + p + 1;
+                grp_pause[g] = base + p;
+            end
+            grp_stop[7] = base + p + 2;
+            grp_pause[7] = base + p + 1;
+            place_groups(symbol, p, what);
+
+            // finish the cut packets, which are dropped, and send nothing more
+            for (int g = 0; g < group_count; g++) begin
+                grp_pause[g] = -1;
+            end
+            start_core(0);
+            wait_fft_idle(2000, what);
+            load_sets(32'h00000002);
+            add_desc(0, symbol, p, 9, 4, 1, p + 2, p + 2);
+            wait_fh_idle(1000, what);
+            wait_core(200);
+            progress($sformatf("%s: stream stopped, head PRB must be skipped on dropped beats alone", what));
+            reg_check(PRB_SKIP_COUNT, 1, 32'hffffffff, {what, ": PRB_SKIP_COUNT with the stream stopped"});
+            reg_check(PRB_COUNT, 0, 32'hffffffff, {what, ": PRB_COUNT with the stream stopped"});
+
+            // then group 7 starts p + 2, which skips p + 1
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = 1 << 30;
+            end
+            wait_outputs(20000, what);
+            wait_fft_idle(20000, what);
+            wait_core(300);
+            reg_check(PRB_SKIP_COUNT, 2, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
+            reg_check(PRB_COUNT, 7, 32'hffffffff, {what, ": PRB_COUNT"});
+            reg_check(ERROR, 32'h2, 32'hf, {what, ": ERROR"});
         endtask
 
         // ------------------------------------------------------------------
@@ -2051,6 +2169,42 @@ module gordes_ulc_tb;
             end
         endtask
 
+        // Unmapped read in the first cycle after hresetn rises. The slave leaves reset on the
+        // second hclk edge after hresetn rises and answers at once, so the two ERROR cycles
+        // follow two cycles of wait.
+        static task ahb_release_unmapped();
+            int edges;
+            int first_error;
+            hresetn = 1'b0;
+            #(ahb_reset_ns);
+            @(posedge hclk);
+            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            hresetn = 1'b1;
+            m_hsel <= 1'b1;
+            haddr <= 12'h018;
+            m_htrans <= 2'b10;
+            hwrite <= 1'b0;
+            hsize <= 3'b010;
+            @(posedge hclk);
+            if (!hreadyout) begin
+                fail("hreadyout low in the first cycle after hresetn rose");
+            end
+            ahb_idle();
+            edges = 0;
+            first_error = 0;
+            do begin
+                @(posedge hclk);
+                edges = edges + 1;
+                if (first_error == 0 && !hreadyout && hresp) begin
+                    first_error = edges;
+                end
+            end while (!hreadyout && edges < 20);
+            if (first_error != 3 || edges != 4 || !hresp) begin
+                fail($sformatf("unmapped read in the first cycle after hresetn: ERROR from data cycle %0d, done in cycle %0d (hresp %b), expected 3 and 4",
+                               first_error, edges, hresp));
+            end
+        endtask
+
         static task test_ahb_reset();
             bit [31:0] d;
             bit e;
@@ -2103,6 +2257,8 @@ module gordes_ulc_tb;
                 reg_check(FIRST_PRB, value, 32'h1ff, "FIRST_PRB written in the first cycle after hresetn");
                 reg_check(CTRL, 1, 32'h7, "CTRL after an AHB reset");
                 prior = value;
+
+                ahb_release_unmapped();
             end
 
             wait_outputs(30000, "traffic across AHB resets");
@@ -2500,6 +2656,13 @@ module gordes_ulc_tb;
                 fail($sformatf("STATUS queue level %0d after the queue drained", v[6:0]));
             end
 
+            // a loaded set that no descriptor names is rewritten at once
+            progress("every set rewritten twice while no descriptor names it");
+            reg_read(SET_CONFLICT_COUNT, v);
+            load_sets(32'hffffffff);
+            load_sets(32'hffffffff);
+            reg_check(SET_CONFLICT_COUNT, v, 32'hffffffff, "SET_CONFLICT_COUNT after rewriting unused sets");
+
             progress("descriptors held without samples");
             for (int i = 0; i < 10; i++) begin
                 add_desc(0, 2, i, 1, 1, 0);
@@ -2731,6 +2894,7 @@ module gordes_ulc_tb;
             grp_drop[g] = 1;
             grp_cut[g] = 0;
             grp_stop[g] = 1 << 30;
+            grp_pause[g] = -1;
         end
         for (int s = 0; s < set_count; s++) begin
             set_gen[s] = 0;
