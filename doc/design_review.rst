@@ -59,8 +59,10 @@ S1 to S6 from the second.
      - medium
      - Each staging word is read once, in the even cycle of its pair, and
        held for the odd cycle.
-     - ``test=workload`` at the chosen lane count. A run at ``LANES`` = 7
-       that keeps ``prb_cycles`` at 224. The bank pipeline model.
+     - ``test=workload`` at the chosen lane count. The seven-lane variant
+       (``signoff/gordes_ulc_lanes7.toml``, ``make lanes7``), whose workload
+       keeps ``prb_cycles`` at 224 with no lane stall. The bank pipeline
+       model.
    * - R6
      - A 12 um channel between two weight banks cannot hold the write rows,
        read registers and hold buffers of a bank pair.
@@ -108,7 +110,9 @@ S1 to S6 from the second.
      - high
      - A PRB is skipped, with an error count, once some group has started a
        later position while its part of that PRB is missing.
-     - ``test=skip``, reset between packets and staggered groups.
+     - ``test=skip``, reset between packets and staggered groups, and three
+       core resets with the groups apart, one of which only dropped beats
+       reveal.
    * - S3
      - Handshake outputs that fall asynchronously with ``core_rst_n`` reach
        the neighbours' stream registers at an arbitrary point of the cycle.

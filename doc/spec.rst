@@ -396,6 +396,35 @@ pins. The SoC's M8 straps, a VDD and VSS pair every 24 um, cross the M7 straps,
 and those crossings are the feed points for the IR analysis, with 3 mW for
 each SRAM.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at six lanes. An RTL change after the freeze needs a reason
+from a report, a review finding or a failing test, and its run record gives
+that reason. The outline below follows from the frozen netlist as ORFS
+synthesizes it with the flow settings, and the sign-off configuration holds
+the die to it as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized standard cells
+     - 7,956.9 um2
+   * - Macros, nine
+     - 8,661.0 um2
+   * - Core
+     - 250.56 x 125.28 um, 31,390.2 um2
+   * - Utilization at the floorplan
+     - 52.94%
+   * - Die
+     - 254.88 x 127.44 um, 32,481.9 um2
+
+The core height is a whole number of 0.27 um rows, which puts the utilization
+slightly under 53%. The die adds four rows (1.08 um) above and below the core
+and twice that to its west and east, so it is 2:1 as well.
+
 Clock tree
 ----------
 

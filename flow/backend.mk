@@ -5,10 +5,11 @@
 export FLOW_SDC := constraints/gordes_ulc.sdc
 CHECK = openroad -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: cts route finish signoff own-checks
+.PHONY: cts route eco finish signoff own-checks
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.spef
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.spef
 
 # Clock tree, SRAM clock branches, and timing repair at both corners
@@ -23,8 +24,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl $(STAGE)
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/scripts/extracted_timing.tcl
 	TIMING_STAGE=route $(OPENROAD) flow/scripts/extracted_timing.tcl 2>&1 | tee $(FLOW_DIR)/route_timing.log
 
+# Timing ECO on the extracted routes, a copy of the routed database when nothing fails
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef flow/scripts/eco.tcl $(STAGE)
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+
 # Fill, final database, DEF, netlists and GDS, then timing of the final database
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/scripts/finish.tcl $(STAGE)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/scripts/finish.tcl $(STAGE)
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
 
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/scripts/extracted_timing.tcl

@@ -85,3 +85,19 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "asynchronous reset ports, each into its two-flop reset synchronizer, which stays off the chains"
+
+# Outline fixed at RTL freeze: 53% of the frozen netlist's cells and macros, 2:1
+[[goal]]
+figure = "die_width_um"
+min = 254.87
+max = 254.89
+
+[[goal]]
+figure = "die_height_um"
+min = 127.43
+max = 127.45
+
+[[goal]]
+figure = "die_area_um2"
+min = 32481
+max = 32483

@@ -1,7 +1,7 @@
 # Gordes-ULC finishing
 
 source flow/scripts/load.tcl
-load_stage route.odb
+load_stage eco.odb
 set block [ord::get_db_block]
 
 # Fill every row, each gap with fillers of its neighbours' flavour. Only plain fillers go in after
