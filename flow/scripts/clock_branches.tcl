@@ -46,6 +46,134 @@ proc tree_taps {} {
     return $taps
 }
 
+# Clock pins of the flip-flops behind a clock gate, through the buffers of its branch
+proc gate_registers {gate} {
+    set found {}
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match BUF* [$master getName]]} {
+                    set out_net [[$inst findITerm Y] getNet]
+                    if {$out_net ne "NULL"} {
+                        lappend next $out_net
+                    }
+                } elseif {[$master isSequential]} {
+                    lappend found $iterm
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# Clock pins of the flip-flops that a buffer of the free tree drives directly
+proc leaf_registers {buffer} {
+    set found {}
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Whether a buffer drives another buffer that drives a net
+proc drives_buffer {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Centre, earliest and latest of the arrivals at each group's registers against the mean of all
+# registers, in ps. groups is a dict of a clock input (dbITerm) and the clock pins (dbITerms) of the
+# registers behind it.
+proc group_offsets {groups scene} {
+    set arrivals [register_arrivals $scene core_clk]
+    set mean_arrival [mean [dict values $arrivals]]
+    set offsets {}
+    dict for {input sinks} $groups {
+        set times {}
+        foreach iterm $sinks {
+            set name [get_full_name [db_pin $iterm]]
+            if {[dict exists $arrivals $name]} {
+                lappend times [dict get $arrivals $name]
+            }
+        }
+        if {[llength $times]} {
+            set early [expr {[tcl::mathfunc::min {*}$times] - $mean_arrival}]
+            set late [expr {[tcl::mathfunc::max {*}$times] - $mean_arrival}]
+            dict set offsets $input [list [expr {($early + $late) / 2.0}] $early $late]
+        }
+    }
+    return $offsets
+}
+
+# Buffers on the clock path to a pin, nearest first
+proc clock_ancestors {iterm} {
+    set found {}
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend found $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    return $found
+}
+
+# Take a buffer out of the tree, its loads moved to its input net
+proc bypass_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+}
+
+# Put count buffers in series ahead of a clock pin, beside its instance
+proc delay_sink {name iterm master count} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set box [[$iterm getInst] getBBox]
+    set net [$iterm getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$index"]
+        set output_net [odb::dbNet_create $block "${name}_$index"]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output_net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net $output_net
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
 # Make a branch for the sink pins (dbITerms), its leaf buffer at x y (dbu)
 proc make_branch {name sinks leaf_master x y} {
     set block [ord::get_db_block]
@@ -85,7 +213,9 @@ proc hang_branch {driver tap} {
 # Hang every branch on the tree buffer whose arrival, plus the branch's delay, is nearest its target.
 # branches is a dict of name and {driver, pin, target}, pin a sink whose arrival is measured, in the
 # scene given. Each round tries a tree buffer not tried before, legalizes, measures and corrects the
-# branch's delay. Returns each branch's best tree buffer and the arrival reached.
+# branch's delay. A branch given launch pins and a lead measures its target again in each round, as
+# the launch pins' mean arrival less the lead, because the branches load the tree's buffers. Returns
+# each branch's best tree buffer, the arrival reached and its error.
 proc tune_branches {branches taps scene tolerance} {
     set state {}
     dict for {name branch} $branches {
@@ -114,9 +244,13 @@ proc tune_branches {branches taps scene tolerance} {
         estimate_parasitics -placement
         dict for {name branch} $state {
             dict with branch {}
+            if {[info exists launch]} {
+                set target [expr {[mean [lmap launch_pin $launch {clock_arrival $launch_pin $scene core_clk}]] - $lead}]
+                dict set state $name target $target
+            }
             set arrival [clock_arrival $pin $scene core_clk]
-            if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                dict set state $name best [list $tap $arrival]
+            if {![llength $best] || abs($arrival - $target) < [lindex $best 2]} {
+                dict set state $name best [list $tap $arrival [expr {abs($arrival - $target)}]]
             }
             dict set state $name delay [expr {$arrival - [dict get $taps $tap $scene]}]
         }

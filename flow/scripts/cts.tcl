@@ -98,6 +98,94 @@ dict for {tap arrivals} $taps {
 }
 close $taps_report
 
+# Balance the gated branches and the leaves of the free tree again. The tree builder's delay buffers
+# ahead of a group of clock gates take over the group's long wire, so the gates they delay arrive late
+# and those left on the tree buffer early, and the long-wire buffers come after it has balanced. A
+# group (a gate, or a leaf of the free tree) is judged by the centre of its registers' arrivals at SS.
+set balance_tolerance 25.0
+set early_limit 40.0
+set delay_master BUFx4f_ASAP7_75t_L
+set stage_delay 20.0
+set groups {}
+foreach gate $gates {
+    dict set groups [$gate findITerm CLK] [gate_registers $gate]
+}
+foreach tap [dict keys $taps] {
+    set sinks [leaf_registers $tap]
+    if {[llength $sinks] && ![drives_buffer $tap]} {
+        dict set groups [$tap findITerm A] $sinks
+    }
+}
+set offsets [group_offsets $groups slow]
+
+# Find the groups behind each buffer
+set users {}
+dict for {input offset} $offsets {
+    foreach buffer [clock_ancestors $input] {
+        dict lappend users $buffer $input
+    }
+}
+# Bypass the highest delay buffer above a late group that serves only groups later than the mean
+set handled {}
+set bypassed 0
+foreach {input offset} [lsort -stride 2 -index {1 0} -real -decreasing $offsets] {
+    if {[lindex $offset 0] <= $balance_tolerance || $input in $handled} continue
+    set choice ""
+    foreach buffer [clock_ancestors $input] {
+        if {![string match *delaybuf_* [$buffer getName]]} continue
+        set eligible 1
+        foreach user [dict get $users $buffer] {
+            if {[lindex [dict get $offsets $user] 0] <= 0.0 || $user in $handled} {
+                set eligible 0
+            }
+        }
+        if {$eligible} {
+            set choice $buffer
+        }
+    }
+    if {$choice eq ""} continue
+    puts [format "Clock tree: %s bypassed, %d groups behind it, the latest centred %+.1f ps from the mean" \
+        [$choice getName] [llength [dict get $users $choice]] [lindex $offset 0]]
+    lappend handled {*}[dict get $users $choice]
+    bypass_buffer $choice
+    incr bypassed
+}
+# Delay each early group, or one whose earliest register is 40 ps early, by buffers at its clock
+# input. They load the tree as the gate's own pin did, so its neighbours stay where they are.
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    if {$round > 0 || $bypassed} {
+        detailed_placement
+        estimate_parasitics -placement
+        set offsets [group_offsets $groups slow]
+    }
+    set early 0
+    dict for {input offset} $offsets {
+        lassign $offset centre earliest latest
+        set need [expr {max(-$centre, -$early_limit - $earliest)}]
+        if {$centre >= -$balance_tolerance && $earliest >= -$early_limit} continue
+        set count [expr {max(1, round($need / $stage_delay))}]
+        delay_sink "clock_delay_$added" $input $delay_master $count
+        puts [format "Clock tree: %d buffers ahead of %s, registers from %+.1f to %+.1f ps of the mean" \
+            $count [[$input getInst] getName] $earliest $latest]
+        incr added
+        incr early
+    }
+    if {$early == 0} break
+}
+if {$added} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Take the tree's buffers again as taps, the new delay buffers left out
+set taps [tree_taps]
+foreach tap [dict keys $taps] {
+    if {[string match clock_delay_* [$tap getName]]} {
+        dict unset taps $tap
+    }
+}
+
 # Hang each SRAM on the tree 60 ps at FF ahead of the registers that drive its inputs. Their clock-to-
 # output then covers the SRAM's 50 ps input hold without hold buffers, and the input setup paths pay.
 # The branch's leaf buffer, a BUFx12f for the pin capacitance of the macros, stands outside the
@@ -112,9 +200,11 @@ set sram_report {}
 dict for {name iterms} $macro_pins {
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
     set launch {}
+    set launch_pins {}
     foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
         if {[get_property $pin is_clock]} {
             lappend launch [clock_arrival $pin fast core_clk]
+            lappend launch_pins $pin
         }
     }
     set pin_x 0.0
@@ -134,7 +224,7 @@ dict for {name iterms} $macro_pins {
     set branch_name "sram_clk_[dict size $branches]"
     set driver [make_branch $branch_name $iterms BUFx12f_ASAP7_75t_L $x $y]
     dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] \
-        target [expr {[mean $launch] - $sram_lead}]]
+        target [expr {[mean $launch] - $sram_lead}] launch $launch_pins lead $sram_lead]
     lappend sram_report [list $name [mean $launch] $branch_name]
 }
 set reached [tune_branches $branches $taps fast 5.0]
