@@ -95,9 +95,13 @@ lassign [macro_size [lindex $sample_banks 0]] sample_width sample_height
 set sample_channel 14.0
 set column_x [list $core_lx [expr {$core_lx + $sample_width + $sample_channel}]]
 set column_orientation {MY R0}
+
+# Leave a gap between the two banks of a column. The upper bank's lowest pin lies 48 nm above its
+# edge, and abutting banks put every wire to that pin too close to the lower bank's M4 obstruction.
+set stack_gap 1.0
 foreach inst $sample_banks index {0 1 2 3} {
     set column [expr {$index / 2}]
-    set y [expr {$core_uy - (1 + $index % 2) * $sample_height}]
+    set y [expr {$core_uy - (1 + $index % 2) * $sample_height - ($index % 2) * $stack_gap}]
     put_macro $inst [lindex $column_x $column] $y [lindex $column_orientation $column]
 }
 
@@ -151,7 +155,7 @@ foreach pair_x [list $west_pair_x $east_pair_x] {
     channel_blockage [expr {$pair_x + $weight_width + $macro_halo}] $weight_y \
         [expr {$pair_x + $weight_width + $weight_channel - $macro_halo}] $core_uy
 }
-channel_blockage [expr {$core_lx + $sample_width + $macro_halo}] [expr {$core_uy - 2 * $sample_height}] \
+channel_blockage [expr {$core_lx + $sample_width + $macro_halo}] [expr {$core_uy - 2 * $sample_height - $stack_gap}] \
     [expr {$core_lx + $sample_width + $sample_channel - $macro_halo}] $core_uy
 
 # Pins: streams on the south edge, AHB, clocks, resets and scan on the north edge, in file order
