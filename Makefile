@@ -97,6 +97,11 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 endif
 
+# Hand-off views of the finished block
+ifneq ($(wildcard flow/views.mk),)
+include flow/views.mk
+endif
+
 # Seven-lane variant: bench and synthesis
 ifneq ($(wildcard flow/lanes7.mk),)
 include flow/lanes7.mk

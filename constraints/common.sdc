@@ -24,8 +24,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Boundary drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Boundary drivers and loads. The timing views (sdc_views set) go without the driving cell, because
+# write_timing_model counts it into every arc from an input, the clock ports' too.
+if {![info exists sdc_views] || !$sdc_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

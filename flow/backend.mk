@@ -47,10 +47,12 @@ own-checks: $(FLOW_DIR)/final.spef
 	scripts/reset_xsim.sh || status=1; \
 	exit $$status
 
-# Everything from a clean build folder to GDS, then the sign-off command and the own checks
+# Everything from a clean build folder to GDS and the hand-off views, then the sign-off command and
+# the own checks
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) finish
+	$(MAKE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; \

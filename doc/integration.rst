@@ -1,0 +1,315 @@
+Gordes-ULC integration
+======================
+
+Gordes-ULC is delivered as the flat ASAP7 hard macro ``gordes_ulc``, built
+with six MAC lanes (``LANES`` = 6) for 256 cycles a PRB at 1.0 GHz on
+``core_clk``. You place it as a block with its own clock trees and its own
+power grid up to M7. Its signal pins are on the south and north edges, and
+its supply pins are M7 straps that your M8 grid lands on. What the ports and
+registers do is given in the interface document.
+
+Views
+-----
+
+``make views`` writes the views of the finished block into
+``build/flow/views/`` (``FLOW_DIR/views`` when you set ``FLOW_DIR``). It
+builds the database through ``make finish`` first where that is out of date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``gordes_ulc.gds``
+     - Layout, as streamed by the finishing stage
+   * - ``gordes_ulc.lef``
+     - Abstract with the outline, the signal pins on M5, the VDD and VSS
+       pins on M7, and obstructions on M1 to M7 over the area that the
+       block's cells and wires occupy
+   * - ``gordes_ulc_slow.lib``
+     - Timing model at SS (0.63 V, 100 C), library ``gordes_ulc_slow``
+   * - ``gordes_ulc_fast.lib``
+     - Timing model at FF (0.77 V, 0 C), library ``gordes_ulc_fast``
+   * - ``gordes_ulc.v``
+     - Flat netlist without tap and filler cells and without supply
+       connections, for simulation and timing
+   * - ``gordes_ulc_pg.v``
+     - Flat netlist with every cell and its VDD and VSS connections, for LVS
+   * - ``gordes_ulc_slow.spef``, ``gordes_ulc_fast.spef``
+     - Extracted parasitics for each corner
+   * - ``gordes_ulc.sdc``
+     - Functional constraints of the block as read for the SS model, with
+       every port budget (times in ps, capacitances in fF)
+   * - ``gordes_ulc_pins.txt``
+     - Each signal pin with its direction, edge, layer and centre
+   * - ``gordes_ulc_scan_chains.txt``
+     - Each scan chain with its clock, length, inversion and flip-flop order
+
+Each corner is written in an OpenROAD session of its own, with only that
+corner's libraries and that corner's extraction loaded, because a session
+with both corners gives the fast model the slow clock-to-output. The ASAP7
+platform has one set of extraction rules, so both SPEF files come from the
+same rules. The views are written from ``constraints/views.sdc``, which is
+the functional mode's SDC without the driving cell on the inputs, so the
+arcs start at an ideal edge on each pin and your own drivers' delays apply.
+The port delays in ``gordes_ulc.sdc`` name registers inside the block as
+reference pins, so that file is read together with the block's netlist, for
+example to time the block alone from its netlist and SPEF.
+
+The nine SRAM and register file macros (``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeregfile_64x64``) are empty cells in the GDS,
+because the PDK has no layout for them. Your GDS merge must accept them (in
+ORFS, ``GDS_ALLOW_EMPTY = fake.*``). To simulate the netlist you need the
+project's models of these macros in ``sim/`` and the ASAP7 cell models.
+
+Outline and pins
+----------------
+
+The outline is the LEF's ``SIZE``. The core is a 2:1 rectangle sized for 53%
+utilization, and the die adds four rows (1.08 um) above and below the core
+and 2.16 um at each side. The outline of the final run is given in runs/.
+
+Every signal pin is on M5, 0.024 um wide and 0.168 um deep from the die
+edge, centred on an M5 track (0.048 um pitch). The west and east edges carry
+no pins. The south edge follows the bus order of the FFT and fronthaul
+blocks, LSB first. Both orders are generated from the top-level ports by
+``flow/scripts/gen_pin_order.py`` into ``flow/pin_order.tcl``.
+``gordes_ulc_pins.txt`` gives the position of every pin.
+
+The 297 south pins are spread evenly over the core's width, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Group
+     - Pins, in order
+     - Count
+   * - Sample stream
+     - ``s_sample_tdata[0]`` to ``[127]``, ``s_sample_tuser[0]`` to
+       ``[15]``, ``s_sample_tlast``, ``s_sample_tvalid``,
+       ``s_sample_tready``
+     - 147
+   * - Descriptor stream
+     - ``s_desc_tdata[0]`` to ``[63]``, ``s_desc_tdest``, ``s_desc_tlast``,
+       ``s_desc_tvalid``, ``s_desc_tready``
+     - 68
+   * - Layer stream
+     - ``m_layer_tdata[0]`` to ``[63]``, ``m_layer_tuser[0]`` to ``[14]``,
+       ``m_layer_tlast``, ``m_layer_tvalid``, ``m_layer_tready``
+     - 82
+
+The 107 north pins are spread evenly, west to east, between 4 um east of
+the sample-bank columns and 4 um west of the weight banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Group
+     - Pins, in order
+     - Count
+   * - AHB inputs
+     - ``hsel``, ``haddr[0]`` to ``[11]``, ``htrans[0]`` and ``[1]``,
+       ``hwrite``, ``hsize[0]`` to ``[2]``, ``hwdata[0]`` to ``[31]``,
+       ``hready``
+     - 52
+   * - AHB outputs
+     - ``hreadyout``, ``hresp``, ``hrdata[0]`` to ``[31]``
+     - 34
+   * - Clocks and resets
+     - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``
+     - 4
+   * - Scan
+     - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 17
+
+The block does not use ``haddr[1:0]``, ``hsize`` and ``htrans[0]``
+(accesses act on whole words), so these pins have no arcs in the models.
+
+Power
+-----
+
+The block's supply pins are vertical M7 straps, 0.544 um wide, that run over
+the full height of the die. VDD and VSS alternate 0.544 um apart, one pair
+every 10.8 um, and the LEF gives every strap. Below them the block has its
+own grid of M1 and M2 rails and M5 and M6 straps, which also reaches the
+SRAMs' M4 supply pins. The block routes nothing on M8 and M9.
+
+Your grid runs horizontal M8 straps over the block, with V7 vias onto every
+M7 strap of the same net that they cross. With pdngen, a macro grid with
+one connection does this:
+
+.. code-block:: tcl
+
+   define_pdn_grid -name ulc -macro -cells gordes_ulc -voltage_domains CORE
+   add_pdn_connect -grid ulc -layers {M7 M8}
+
+The block's static IR drop is limited to 3% of the supply on each rail (the
+specification's limit), with 3 mW for each SRAM macro. It is counted from
+the crossings of its M7 pins with M8 straps placed as a VDD and VSS pair
+every 24 um, so your M8 pitch over the block must be 24 um or less for the
+block's figure to hold. The block's drop of the final run is given in runs/.
+The drops of the two levels add, so your grid's drop from the bumps to
+those crossings must stay within the SoC's limit less the block's 3%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Shift period
+     - Uncertainty in the block (setup, hold)
+     - Drives
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - Everything but the AHB slave
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps, 8 ps
+     - AHB slave and the hclk half of the register bridge
+
+The two clocks are asynchronous to each other. Every crossing inside the
+block goes through a synchronizer or is qualified by the bridge handshake,
+so you need no phase relation between them.
+
+Each clock has its own tree inside the block, from a buffer under its pin.
+The models carry the tree's insertion delay in every arc, and state it on
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+insertion delays of the final run, for each clock and corner, are given in
+runs/. Do not add the block's latency again with ``set_clock_latency``.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, and the port registers are held near that mean. Deliver the edge
+to the block's clock pin earlier than to your own registers by the block's
+insertion delay, so that both are clocked together. The models then show any
+remaining difference as slack at the ports.
+
+The models carry no derate and no clock uncertainty, so your own apply to
+them. The block was closed with 5% derate on cells and nets (10% on the
+typical-only SRAM views) and the uncertainties above.
+
+Port timing
+-----------
+
+Each budget is the delay that your side may use, from the mean clock arrival
+at the block's registers. The block takes the rest of the period. A minimum
+of 0 means the block meets hold when your data changes no earlier than that
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 24 18
+
+   * - Ports
+     - Clock
+     - Your delay, max
+     - Your delay, min
+   * - ``s_sample_tdata``, ``s_sample_tuser``, ``s_sample_tlast``,
+       ``s_sample_tvalid`` in, ``s_sample_tready`` out
+     - core_clk
+     - 400 ps
+     - 0
+   * - ``s_desc_tdata``, ``s_desc_tdest``, ``s_desc_tlast``,
+       ``s_desc_tvalid`` in, ``s_desc_tready`` out
+     - core_clk
+     - 500 ps
+     - 0
+   * - ``m_layer_tready`` in, ``m_layer_tdata``, ``m_layer_tuser``,
+       ``m_layer_tlast``, ``m_layer_tvalid`` out
+     - core_clk
+     - 450 ps
+     - 0
+   * - AHB inputs and outputs
+     - hclk
+     - 1.25 ns
+     - 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``
+     - core_clk
+     - 40% of the period
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - hclk
+     - 40% of the period
+     - 0
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
+4 fF on every output. The models give the real pin capacitances and output
+tables, so a different driver or load shows in your timing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Reset
+     - Active
+     - Minimum length
+     - What it resets
+   * - ``core_rst_n``
+     - low
+     - 16 ``core_clk`` cycles and 4 ``hclk`` cycles, whichever is longer
+     - The core clock domain, the core half of the bridge
+   * - ``hresetn``
+     - low
+     - 4 ``hclk`` cycles and 4 ``core_clk`` cycles, whichever is longer
+     - The AHB slave and the hclk half of the bridge
+
+Both resets may assert and release at any time. Each enters a two-flop reset
+synchronizer of its own clock inside the block, so you need no synchronizer
+or release timing at the top. Both clocks must run during a reset of minimum
+length, and each reset may act alone. The models still give each reset pin a
+setup arc to its clock, at the synchronizer. Give those paths the block's
+own exception, ``set_max_delay 1000 -ignore_clock_latency`` (one core
+period) with ``set_false_path -hold``, from your reset source.
+
+While ``core_rst_n`` is low, ``s_sample_tready``, ``s_desc_tready`` and
+``m_layer_tvalid`` are low from the first ``core_clk`` edge, and every AHB
+access gets an ERROR response. After each core reset the first layer beat is
+a lone TLAST beat with symbol 15, which the compressor must discard.
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``hclk``
+   * - ``func``
+     - 0
+     - 1.0 GHz
+     - 400 MHz
+   * - ``shift``
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+``scan_en`` must be 0 in functional operation. It is also the test enable of
+every clock gate, so every register is clocked while it is 1. Sign-off
+times the block in these two modes, each with ``scan_en`` held by case
+analysis (``constraints/func.sdc`` and ``constraints/shift.sdc``).
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
+balanced, and chain 7 holds the ``hclk`` flip-flops. Each chain stays in one
+clock domain and has no lockup latch, so where you join chains of different
+clocks at the top, the lockup latch is yours. The reset synchronizers are
+not on the chains. The scan flip-flops shift through their inverting
+output, so a chain can invert. ``gordes_ulc_scan_chains.txt`` gives each
+chain's length, whether it inverts, and its flip-flops in shift order.
+
+The models are written in functional mode with ``scan_en`` at 0, so
+``scan_en`` has no arcs in them. ``scan_in`` and ``scan_out`` keep their
+arcs, so the same models serve your shift mode at your shift clocks.
