@@ -68,7 +68,8 @@ Outline and pins
 
 The outline is the LEF's ``SIZE``. The core is a 2:1 rectangle sized for 53%
 utilization, and the die adds four rows (1.08 um) above and below the core
-and 2.16 um at each side. The outline of the final run is given in runs/.
+and 2.16 um at each side. The die is 254.88 x 127.44 um (32,481.9 um2), and
+the core 250.56 x 125.28 um.
 
 Every signal pin is on M5, 0.024 um wide and 0.168 um deep from the die
 edge, centred on an M5 track (0.048 um pitch). The west and east edges carry
@@ -147,10 +148,12 @@ one connection does this:
    add_pdn_connect -grid ulc -layers {M7 M8}
 
 The block's static IR drop is limited to 3% of the supply on each rail (the
-specification's limit), with 3 mW for each SRAM macro. It is counted from
-the crossings of its M7 pins with M8 straps placed as a VDD and VSS pair
-every 24 um, so your M8 pitch over the block must be 24 um or less for the
-block's figure to hold. The block's drop of the final run is given in runs/.
+specification's limit), with 3 mW for each SRAM macro. Sign-off measures it
+with ideal supplies on all of the block's M7 pin shapes (69 for VDD, 72 for
+VSS), which stands for an M8 grid that lands on every M7 strap. Run 7 gave
+1.79% on VDD and 1.67% on VSS at the workload's power, worst at the
+descriptor queue. A coarser M8 grid over the block raises the block's share,
+and that case has not been analysed.
 The drops of the two levels add, so your grid's drop from the bumps to
 those crossings must stay within the SoC's limit less the block's 3%.
 
@@ -182,9 +185,9 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
-insertion delays of the final run, for each clock and corner, are given in
-runs/. Do not add the block's latency again with ``set_clock_latency``.
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 7
+the mean arrival at the registers was 313.8 ps at SS, 236.8 ps at TT and
+194.4 ps at FF for ``core_clk``, and 80.0, 57.9 and 45.9 ps for ``hclk``. Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, and the port registers are held near that mean. Deliver the edge

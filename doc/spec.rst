@@ -436,6 +436,13 @@ by the clock-to-output and wire of those registers, and the early clock is
 charged to the input setup paths, which have several hundred picoseconds to
 spare. Port registers are held near the tree's mean arrival.
 
+The tree builder balances the gated branches with delay buffers that take
+over a group's long wire, which left some gates 80 ps early in the first
+routed run. After the builder, each gate and each leaf of the free tree is
+judged by the centre of its registers' arrivals at SS. A delay buffer that
+serves only late groups is bypassed, and an early group gets buffers ahead of
+its clock input, so that every register lies within 50 ps of the mean.
+
 Timing budget
 -------------
 

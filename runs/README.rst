@@ -1,13 +1,14 @@
 Runs
 ====
 
-Each run goes from ``make synth`` (or the stage named) through ``make place``
-in ``build/flow``, with the scripts and RTL of its date. Setup slack is the
-worst at SS and hold the worst at FF, both with ideal clocks before the tree,
-scan flip-flops, clock gates, 5% derates (10% on the SRAMs) and the clock
-uncertainty in. Overflow is that of a global route of the placed database.
-Area is the standard cells with taps, beside 8,661 um2 of macros, on a core of
-31,390 um2. No run has been routed, so there is no DRC count yet. Figures that
+Each run goes from ``make synth`` (or the stage named) through the stage
+reached in ``build/flow``, with the scripts and RTL of its date. Up to
+placement, setup slack is the worst at SS and hold the worst at FF with ideal
+clocks. From the clock tree on, clocks are propagated, and after routing the
+figures come from the flow's own extraction. Every figure has the scan
+flip-flops, the clock gates, 5% derates (10% on the SRAMs) and the clock
+uncertainty in. Overflow is that of a global route. Area is the standard cells
+with taps, beside 8,661 um2 of macros, on a core of 31,390 um2. Figures that
 cross an SRAM rest on its typical-only view and are estimates.
 
 .. list-table::
@@ -83,7 +84,7 @@ cross an SRAM rest on its typical-only view and are estimates.
        tree was not rebuilt as in run 4 (`First placement of the full
        design <2026-12-23-first-placement.rst>`_)
    * - 6
-     - this commit, 2026-12-23 22:29
+     - c9e0393, 2026-12-23 22:29
      - placement
      - -3.3
      - -63.3
@@ -95,3 +96,31 @@ cross an SRAM rest on its typical-only view and are estimates.
        ``scan_en`` given no input delay in the flow SDC. 55.7% utilization,
        SLVT 26.6%. Every failing endpoint is a scan enable pin; functional
        paths have +128 ps or more. Picture ``place.png``
+   * - 7
+     - 479e532, 2026-12-24 06:14
+     - detailed route, fill, GDS, sign-off
+     - +45.8
+     - 0
+     - -10.3
+     - 0
+     - 2
+     - 9,630
+     - First routed run, with the clock stage of 886f863. Sign-off figures
+       (SS setup, FF hold, router markers, placed cell area), on the routed
+       database without the ECO, whose detailed route did not converge.
+       SIGNOFF FAIL on rtl, routing, slack, clocks and record; 0 DRC
+       markers outside the stock rules, IR drop 1.79%, 85.1 mW
+       (`First routed run and sign-off <2026-12-24-first-signoff.rst>`_).
+       Picture ``route.png``
+   * - 8
+     - d0732c7, 2026-12-24 06:40
+     - clock tree
+     - +1.0
+     - 0
+     - -19.5
+     -
+     -
+     - 8,814
+     - 1 um between stacked sample banks and the rebalanced clock tree
+       (`Clock tree balance <2026-12-24-clock-balance.rst>`_). core_clk
+       315.8 to 403.8 ps at SS. Stopped at detailed routing for memory

@@ -1,11 +1,13 @@
 #!/bin/sh
 # Scan chain flush on the final netlist, in Verilator with cell models read from the Liberty files.
 # Usage: scripts/scan_flush.sh [NETLIST [CHAINS]]
-#   (default build/flow/final.v and the chain list build/flow/scan_chains.txt)
+#   (default FLOW_DIR/final.v and the chain list FLOW_DIR/scan_chains.txt, FLOW_DIR being build/flow
+#   unless set)
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${1:-$root/build/flow/final.v}
-chains=${2:-$root/build/flow/scan_chains.txt}
+flow_dir=$root/${FLOW_DIR:-build/flow}
+netlist=${1:-$flow_dir/final.v}
+chains=${2:-$flow_dir/scan_chains.txt}
 out=$root/build/scan_flush
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out/lib"

@@ -3,10 +3,14 @@
 include = "signoff/gordes_ulc.limits.toml"
 design = "design.json"
 
+# Build folder of the flow, build/flow unless -D flow=FOLDER names another run's
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Modes: scan_en held by case analysis in each
 [[mode]]
@@ -36,6 +40,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop but the reset synchronizers for a scan flip-flop and stitches the chains after placement"
+
+# AHB inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every register is a word and accesses of other sizes act on the whole word, so haddr[1:0] and hsize are not used; htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
 # Clock domain crossings
 [[crossing]]

@@ -7,31 +7,39 @@ every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
 six MAC lanes, nine SRAM macros and about 57,000 cells.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture shows the placed design of run 6 in [runs](runs/README.rst): sample
-banks on the west, weight banks in the north-east, the descriptor queue in the
-south-middle, cells coloured by unit.
+The picture shows the routed layers M2 to M7 of run 7 in
+[runs](runs/README.rst): sample banks in the west, weight banks in the
+north-east, the descriptor queue in the south-middle.
 
-**Status.** The design is placed, not routed, and not signed off. The RTL is
-complete at full size and the testbench passes. After placement the worst
-setup slack at SS is -3.3 ps, all of it on scan enable pins, which the flow
-times at the core period. The clock tree, routing and GDS stages are written
-but have not completed a run, so no figure below comes from a routed layout.
+**Status.** The RTL is frozen at six lanes. The design is routed to GDS and
+has been through one complete `signoff run`, which gives SIGNOFF FAIL, so it
+is **not signed off**. Of 28 checks that apply, 23 passed on that run,
+among them DRC, LVS, IR drop, equivalence, crossings, gate-level simulation
+and setup at every corner. A sixth (structure) passes since the unused AHB
+inputs were listed. Still open: hold at SS and FF on scan links (-10.3 ps),
+clock edges at TT (83.7 ps against 60 ps on 23 pins), two M4 spacing markers
+where stacked SRAMs abut, the register pairing of the RTL proof, and the run
+record. Each stands in `signoff/pending`. The figures below are from run 7
+(commit 479e532 with the clock stage of 886f863), as recorded in
+[the run record](runs/2026-12-24-first-signoff.rst). Later commits change the
+floorplan and the clock tree to cure two of the misses and have not been
+routed yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | worst setup slack -3.3 ps after placement (scan enable pins; functional paths +128 ps), ideal clocks | run 6 |
-| Hold at FF | met | -12.0 ps after placement, ideal clocks, before the tree | run 6 |
-| Sustained rate | 256 cycles a PRB | `prb_cycles` 256 | bench, `test=workload` |
+| Core clock | 1.0 GHz at SS | setup slack +45.8 ps at SS, extracted, both modes | run 7, sign-off |
+| Hold | met at FF | -10.3 ps at FF and -3.1 ps at SS on scan links (165 endpoints at FF) | run 7, sign-off |
+| Accumulate paths per lane | met, no exception | worst +173.5 ps at SS and +533.2 ps at FF (lane 3) | run 7, `scripts/lane_slack.tcl` |
+| Sustained rate | 256 cycles a PRB | `prb_cycles` 256, 224 in the seven-lane variant | bench, `test=workload` |
 | Lane stalls | 0 | `lane_stall_cycles` 0 | bench, `test=workload` |
-| SLVT share | at most 32% of cells | 26.6% | run 6 |
-| Outline | 2:1 at 53% utilization | 250.56 x 125.28 um core, 52.9% at the floorplan, 55.7% after placement | run 6 |
-| Global-route overflow | 0 | 0 gcells | run 6 |
-| Setup with extracted parasitics, IR drop, DRC, LVS | met | not run | |
-
-Figures of run 6 come from the commit that added them, on a global placement
-made before the flow SDC change that it records.
+| SLVT share | at most 32% of cells | 23.7% | run 7, `scripts/vt_share.tcl` |
+| IR drop | 3% per rail | 1.79% VDD, 1.67% VSS | run 7, sign-off (estimate: SRAM power is stated, not modelled) |
+| Outline | 2:1 at 53% starting utilization | die 254.88 x 127.44 um (32,481.9 um2), 52.94% at the floorplan, 58.7% final | run 7, sign-off and `scripts/clock_report.tcl` |
+| DRC, LVS | clean | 0 DRC markers outside the stock rules, LVS clean; 2 router markers | run 7, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps | 258.4 to 391.4 ps at SS, 82.5 ps from the mean | run 7, `scripts/clock_report.tcl` |
+| Power | | 85.1 mW at TT on the workload | run 7, sign-off (estimate) |
 
 ## Using it
 
@@ -44,8 +52,11 @@ only for `make model`.
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, then synthesis through placement, the floorplan and scan rules (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and chain stitching into `build/flow` |
-| `make cts route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run signoff/gordes_ulc.toml` and the project's own checks |
+| `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database, fill and GDS |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC (see `doc/integration.rst`) |
+| `make lanes7` | Bench and synthesis of the seven-lane variant |
+| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run signoff/gordes_ulc.toml` and the project's own checks (hours) |
+| `make own-checks` | Scan flush, clock report, SLVT share, lane slack, unclocked registers, floorplan rules, four-state reset simulation |
 | `make model` | The two Murphi protocol models |
 | `scripts/reset_xsim.sh` | Four-state reset simulation in Icarus |
 
@@ -66,19 +77,26 @@ only for `make model`.
 
 ## Open items
 
-- The clock tree, routing, GDS and the full `signoff run` have not completed.
-  The scripts exist; their first full run is the next work.
-- Mutants: 28 of 30 and 18 of 20 caught. Survivors without a better test yet:
-  bit 31 of a counter (no short run reaches it), the first stage of the AHB
-  reset synchronizer stuck at 1, the core's copy of the AHB reset state stuck
-  at 1, and one bit of the descriptor input's retire decode for set 26.
+- Sign-off: the rows of `signoff/pending`. Hold on scan links missed the
+  extracted parasitics by up to 15 ps, and the ECO stage that should close
+  them did not converge in detailed routing (about 1,200 markers after three
+  iterations). Clock edges at TT are over 60 ps on 23 leaf pins. The two M4
+  spacing markers need the floorplan gap of commit d0732c7, which has not been
+  routed. The `rtl` check paired only part of the registers of the final
+  netlist with the RTL; gate-level simulation and `equiv` pass, and the cause
+  has not been found. `runs/signoff.csv` comes from the recorded run.
+- Own checks on run 7: clock skew 82.5 ps from the mean at SS against 50 ps,
+  and one SRAM lead of 75.7 ps against 75 ps. The rebalanced tree of commit
+  7820a88 meets both at the clock tree stage (run 8) but misses the 400 ps
+  insertion limit by 3.8 ps there, and has not been routed.
+- Detailed routing of the full design takes about two hours and 26 GB, so two
+  routing runs cannot go side by side on this machine.
+- Mutants: 29 of 30 and 19 of 20 caught. Two survivors have no test: bit 31
+  of a read-only counter (2^31 events), and the core's copy of the AHB reset
+  state stuck at 1, which only changes a write that an AHB reset cuts, whose
+  outcome the interface leaves open.
 - The lane count is 6, although five lanes come nearer the 50,000-cell
-  estimate (about 52,000 cells against 57,307), because five lanes cannot
-  reach the sustained 256 cycles a PRB. The specification gives the reasoning.
-- No run at `LANES` = 7 (review finding R5) has been made yet; the testbench
-  cannot override parameters, so it needs its own configuration.
-- The Murphi handover model takes a group's position for the skip rule from
-  every beat it takes, dropped or kept, and the RTL takes it from kept first
-  beats only. The model found a deadlock with the latter at three slots; with
-  five slots and the two-PRB stagger no testbench run has shown it, but it is
-  not proved absent.
+  estimate (about 52,000 cells against 57,334), because five lanes cannot
+  reach the sustained 256 cycles a PRB. Seven lanes give 224 cycles a PRB and
+  63,660 cells, from synthesis only.
+- Flow stages rebuild on file dates (make), not content.
