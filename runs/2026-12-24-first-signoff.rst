@@ -52,15 +52,42 @@ That floorplan has not been routed yet.
 Timing ECO
 ----------
 
-The ECO stage (``flow/scripts/eco.tcl``) read the routing stage's extraction,
-inserted 89 hold buffers with a 2 ps margin and took the wires off the 540
-nets that touch the 271 new or changed cells. Its detailed route started at
-1,657 markers and stayed near 1,200 for three iterations (80 minutes), so the
-ECO did not converge within the session and its database was not used. The
-sign-off run below is on the routed database without the ECO, finished by the
-same fill and GDS stage in ``build/flow1b``. Why the rerouted nets kept so many
-markers was not found: the marker report of the fifth iteration was not
-reached.
+The first ECO stage read the routing stage's extraction, inserted 89 hold
+buffers with a 2 ps margin and took the wires off the 540 nets that touch the
+271 new or changed cells. Its detailed route started at 1,657 markers and
+stayed near 1,200 for three iterations (75 minutes), so it was stopped. The
+likely cause, not confirmed, is that the new buffers were legalized under
+wires of nets that kept their routing.
+
+The stage was then rewritten to change threshold voltage only. A cell of
+another flavour has the same footprint and pins, so no wire moves and no
+routing is needed. For every path that misses hold at either corner, the
+launch flip-flop and the data cells are slowed from SLVT to LVT or from LVT
+to RVT where the setup paths through the cell keep 50 ps, and a faster
+capture flip-flop is tried and kept only where it helps. All 159 changes were
+launch flip-flops of scan links, SDFHx1 from LVT to RVT (39 in the output
+buffer, 36 in the staging unit, 54 in the lanes), and no capture change
+helped. From the flow's extraction (``eco_summary.txt`` and
+``final_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After the ECO
+   * - Setup at SS
+     - +37.0 ps
+     - +37.0 ps
+   * - Hold at SS
+     - -3.1 ps
+     - +7.8 ps
+   * - Hold at FF
+     - -10.3 ps (TNS -379.0 ps)
+     - -1.8 ps (TNS -1.8 ps)
+
+The last endpoint at FF has an RVT launch flip-flop and an RVT hold buffer
+already, so only a new buffer can close it.
 
 Sign-off
 --------

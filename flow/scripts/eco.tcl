@@ -2,7 +2,6 @@
 
 source flow/scripts/load.tcl
 load_stage route.odb
-set_flow_dont_use
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
@@ -18,98 +17,101 @@ read_sdc $flow_sdc
 
 proc worst_slacks {} {
     set result {}
-    foreach {scene delay} {slow max fast min} {
+    foreach {scene delay} {slow max slow min fast min} {
         set worst 0.0
         foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
             set worst [expr {min($worst, [get_property $path_end slack])}]
         }
-        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]]
-        lappend result $worst $total
+        lappend result $worst
     }
     return $result
 }
 
+# Pins of every path that misses hold at either corner, as names. Path ends are read out at once,
+# because a later timing update invalidates them.
+proc hold_paths {} {
+    set paths {}
+    foreach scene {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
+                -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+            set pins {}
+            foreach point [get_property $path_end points] {
+                lappend pins [get_full_name [get_property $point pin]]
+            }
+            dict set paths [lindex $pins end] $pins
+        }
+    }
+    return $paths
+}
+
+proc lib_cell {name} {
+    return [lindex [get_lib_cells */$name] 0]
+}
+
+proc hold_slack {pin_name} {
+    return [get_property [get_pins $pin_name] slack_min]
+}
+
 # Measure before any change
-lassign [worst_slacks] setup_before setup_tns_before hold_before hold_tns_before
+lassign [worst_slacks] setup_before hold_slow_before hold_fast_before
 set summary [open $reports/eco_summary.txt w]
-set line [format "Before: setup WNS %.1f ps (TNS %.1f) at SS, hold WNS %.1f ps (TNS %.1f) at FF" \
-    $setup_before $setup_tns_before $hold_before $hold_tns_before]
+set line [format "Before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    $setup_before $hold_slow_before $hold_fast_before]
 puts $line
 puts $summary $line
 
-# Leave a clean database as it is
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-    puts $summary "No violation, database saved unchanged"
-    close $summary
-    save_stage eco
-    exit
+# Fix hold on the routed wires by threshold voltage alone. A cell of another flavour has the same
+# footprint and pins, so no wire changes. First slow each path's launch flip-flop and data cells
+# from SLVT to LVT or LVT to RVT, where the setup paths through the cell keep 50 ps.
+set setup_floor 50.0
+set slower {_SL _L _L _R}
+set swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    dict for {endpoint pins} [hold_paths] {
+        if {[hold_slack $endpoint] >= 0.0} continue
+        foreach pin_name [lrange $pins 0 end-1] {
+            set cell [get_cells -of_objects [get_pins $pin_name]]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
+            set replacement $base[dict get $slower $flavour]
+            if {[get_property [get_pins $pin_name] slack_max] < $setup_floor} continue
+            replace_cell $cell [lib_cell $replacement]
+            puts "ECO: [get_full_name $cell] $master to $replacement"
+            incr count
+            if {[hold_slack $endpoint] >= 0.0} break
+        }
+    }
+    incr swapped $count
+    if {$count == 0} break
 }
 
-# Remember every instance and its master, to find what the repair touches
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# Then try a faster capture flip-flop, whose hold time is shorter, and keep it only where it helps
+set captures 0
+dict for {endpoint pins} [hold_paths] {
+    set before [hold_slack $endpoint]
+    if {$before >= 0.0} continue
+    set cell [get_cells -of_objects [get_pins $endpoint]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> base]} continue
+    replace_cell $cell [lib_cell ${base}_SL]
+    if {[hold_slack $endpoint] > $before} {
+        puts "ECO: [get_full_name $cell] $master to ${base}_SL"
+        incr captures
+    } else {
+        replace_cell $cell [lib_cell $master]
+    }
 }
 
-# Repair on the extracted parasitics. The margins are small, because sign-off extracts the same wires.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -start_incremental
-if {$setup_before < 0.0} {
-    repair_timing -setup -setup_margin 2 -repair_tns 100
-}
-repair_timing -hold -hold_margin 2
-
-# Find new and resized cells, and lock the rest while the new ones are legalized
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-connect_supplies
-
-# Take the wires off every net that touches a changed cell, and route them again
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set line "ECO: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+# Measure after the swaps
+lassign [worst_slacks] setup_after hold_slow_after hold_fast_after
+set line [format "ECO: %d cells slowed, %d capture flip-flops made faster" $swapped $captures]
 puts $line
 puts $summary $line
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-set markers [drt::detailed_route_num_drvs]
-set line "Detailed route after the ECO: $markers DRC markers"
+set line [format "After: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    $setup_after $hold_slow_after $hold_fast_after]
 puts $line
 puts $summary $line
 close $summary
 
-# Save before extraction, which drops the router's patches
 save_stage eco
