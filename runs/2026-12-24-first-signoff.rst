@@ -3,9 +3,11 @@ First routed run and sign-off
 
 Run 7 took the frozen RTL from synthesis to GDS in ``build/flow`` with the
 scripts of commit 479e532 (clock tree stage of commit 886f863), at eight
-threads, and ran the whole sign-off on it. It is the first complete
-``signoff run`` of the design. The verdict is SIGNOFF FAIL, with every miss
-below listed in ``signoff/pending``.
+threads, and ran the whole sign-off on it, first on the routed database and
+then on the database after the timing ECO of commit 7224ee6. These are the
+first complete ``signoff run`` results of the design. The last verdict is
+SIGNOFF OPEN: 24 checks pass and the four that miss (rtl, routing, slack,
+clocks) are listed in ``signoff/pending``. The design is not signed off.
 
 Flow
 ----
@@ -92,17 +94,26 @@ already, so only a new buffer can close it.
 Sign-off
 --------
 
+The first whole run was on the routed database before the ECO, finished by
+the same fill and GDS stage in ``build/flow1b``. The second is on the final
+database, recorded in ``runs/signoff.csv``:
+
 .. code-block:: text
 
    signoff run signoff/gordes_ulc.toml -D flow=build/flow1b --out /var/cache/gordes/signoff-run7 -v
    SIGNOFF FAIL gordes_ulc (not signed off): 23 passed; failed: rtl, structure, routing, slack, clocks, record;
    not applicable: frozen, antenna, rebuilt, levels, faults
 
-Passed: lock, design, bench, coverage (98.9% of lines, 97.8% of branches),
-mutants (29 of 30, 19 of 20), gatesim (24 of 24 on the synthesized and the
-final netlist), size, equiv, crossings, placement, macros, grid, power, ir,
-drc, lvs, corners, parasitics, electrical, sdc, constrained, exceptions and
-goals. The misses:
+   signoff run signoff/gordes_ulc.toml --record --out /var/cache/gordes/signoff-run7e -v
+   SIGNOFF OPEN gordes_ulc (not signed off): 24 passed; open: rtl, routing, slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed in the second run: lock, design, bench, coverage (98.9% of lines,
+97.8% of branches), mutants (29 of 30, 19 of 20), gatesim (24 of 24 on the
+synthesized and the final netlist), size, structure, equiv, crossings,
+placement, macros, grid, power, ir, drc, lvs, corners, parasitics,
+electrical, sdc, constrained, exceptions and goals. The misses of the first
+run:
 
 .. code-block:: text
 
@@ -113,14 +124,23 @@ goals. The misses:
    fail slew/func/TT: 83.709 ps (at most 60), u_desc_input/beat_2[53]$_DFF_P_/CLK; 23 of 9938 pins over
    fail registers: 1211 of 9916 registers' next states differ from the RTL: u_ahb_slave.hreadyout, u_ahb_slave.hresp, ...
 
+and of the second:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001772 ns (at least 0), gen_lane[1].u_lane/partial_carry[34]$_DFF_P_/QN to u_desc_input/set_count[9][2]$_SDFFE_PN0P_/SI; 4 of 20953 endpoints miss, by 0.003211 ns in all
+   fail slew/func/TT: 83.709 ps (at most 60), u_desc_input/beat_2[53]$_DFF_P_/CLK; 23 of 9938 pins over
+   fail registers: 1211 of 9916 registers' next states differ from the RTL (as before)
+   fail rules/Metal_Spacing/M4: 2 (as before)
+
 - The unread AHB inputs (``haddr[1:0]``, ``hsize``, ``htrans[0]``) are
   unused by design, since every register is a word. They are now listed with
   that reason, and ``--only structure`` on the same database passes.
 - The hold misses are all on scan links (a flip-flop's output to another
   unit's SI pin), in both modes, because the SI arc is timed whatever the
   scan enable. The routing stage repaired hold on global routes with a 5 ps
-  margin, and extraction took up to 15 ps of it. The ECO above was meant to
-  close them.
+  margin, and extraction took up to 15 ps of it. The ECO above closed all but
+  four endpoints at FF (-1.8 ps).
 - The 23 clock pins over 60 ps at TT are leaves whose edge the clock tree
   stage measured at SS with placement estimates (worst 71 ps there), against
   no limit at TT.
@@ -133,9 +153,10 @@ goals. The misses:
   ``equiv`` proved it equal to the synthesized one, so the mismatch lies
   between the RTL as the check reads it and the synthesized names. The cause
   was not found.
-- ``record`` has no ``runs/signoff.csv`` before the first ``--record`` run.
+- ``record`` had no ``runs/signoff.csv`` before the first ``--record`` run.
 
-Other figures: 85.1 mW at TT on the workload (55.2 mW of it the SRAMs'
+Other figures of the second run: setup +45.8 ps at SS, hold +7.8 ps at SS
+and +4.0 ps at TT, 85.1 mW at TT on the workload (55.2 mW of it the SRAMs'
 stated 3 mW each and their Liberty), IR drop 1.79% on VDD and 1.67% on VSS
 against 3%, 0 DRC markers outside the 16 rules that stock blocks break
 (27,567 markers there, 68 of 338 windows checked), die 254.88 x 127.44 um,
@@ -145,7 +166,8 @@ typical only.
 Own checks
 ----------
 
-On the same database (``FLOW_DIR=build/flow1b``):
+On the final database (``make own-checks``; the run on ``build/flow1b`` gave
+the same results):
 
 .. code-block:: text
 

@@ -97,19 +97,19 @@ cross an SRAM rest on its typical-only view and are estimates.
        SLVT 26.6%. Every failing endpoint is a scan enable pin; functional
        paths have +128 ps or more. Picture ``place.png``
    * - 7
-     - 479e532, 2026-12-24 06:14
-     - detailed route, fill, GDS, sign-off
+     - 7224ee6, 2026-12-24 07:56
+     - detailed route, ECO, fill, GDS, sign-off
      - +45.8
      - 0
-     - -10.3
+     - -1.8
      - 0
      - 2
      - 9,630
      - First routed run, with the clock stage of 886f863. Sign-off figures
-       (SS setup, FF hold, router markers, placed cell area), on the routed
-       database without the ECO, whose detailed route did not converge.
-       SIGNOFF FAIL on rtl, routing, slack, clocks and record; 0 DRC
-       markers outside the stock rules, IR drop 1.79%, 85.1 mW
+       (SS setup, FF hold, router markers, placed cell area) after the
+       threshold-voltage ECO, which took hold at FF from -10.3 ps. SIGNOFF
+       OPEN, with rtl, routing, slack and clocks pending; 0 DRC markers
+       outside the stock rules, LVS clean, IR drop 1.79%, 85.1 mW
        (`First routed run and sign-off <2026-12-24-first-signoff.rst>`_).
        Picture ``route.png``
    * - 8

@@ -14,23 +14,23 @@ The picture shows the routed layers M2 to M7 of run 7 in
 north-east, the descriptor queue in the south-middle.
 
 **Status.** The RTL is frozen at six lanes. The design is routed to GDS and
-has been through one complete `signoff run`, which gives SIGNOFF FAIL, so it
-is **not signed off**. Of 28 checks that apply, 23 passed on that run,
-among them DRC, LVS, IR drop, equivalence, crossings, gate-level simulation
-and setup at every corner. A sixth (structure) passes since the unused AHB
-inputs were listed. Still open: hold at SS and FF on scan links (-10.3 ps),
-clock edges at TT (83.7 ps against 60 ps on 23 pins), two M4 spacing markers
-where stacked SRAMs abut, the register pairing of the RTL proof, and the run
-record. Each stands in `signoff/pending`. The figures below are from run 7
-(commit 479e532 with the clock stage of 886f863), as recorded in
-[the run record](runs/2026-12-24-first-signoff.rst). Later commits change the
-floorplan and the clock tree to cure two of the misses and have not been
-routed yet.
+has been through a complete `signoff run`, which gives **SIGNOFF OPEN**: 24
+checks pass, among them DRC, LVS, IR drop, equivalence, crossings, gate-level
+simulation and setup at every corner, and four miss, each listed in
+`signoff/pending`. It is **not signed off**. The misses: hold at FF on four
+scan links (-1.8 ps), clock edges at TT (83.7 ps against 60 ps on 23 pins),
+two M4 spacing markers where stacked SRAMs abut, and the register pairing of
+the RTL proof. The figures below are from run 7 (commit 7224ee6, with the
+clock stage of 886f863), as recorded in
+[the run record](runs/2026-12-24-first-signoff.rst) and `runs/signoff.csv`.
+Later commits change the floorplan (d0732c7) and the clock tree (7820a88) to
+cure the spacing markers and the own clock skew miss; those have reached the
+clock tree stage only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS | setup slack +45.8 ps at SS, extracted, both modes | run 7, sign-off |
-| Hold | met at FF | -10.3 ps at FF and -3.1 ps at SS on scan links (165 endpoints at FF) | run 7, sign-off |
+| Hold | met at FF | -1.8 ps at FF on 4 scan links, +7.8 ps at SS, after the ECO (-10.3 ps before) | run 7, sign-off |
 | Accumulate paths per lane | met, no exception | worst +173.5 ps at SS and +533.2 ps at FF (lane 3) | run 7, `scripts/lane_slack.tcl` |
 | Sustained rate | 256 cycles a PRB | `prb_cycles` 256, 224 in the seven-lane variant | bench, `test=workload` |
 | Lane stalls | 0 | `lane_stall_cycles` 0 | bench, `test=workload` |
@@ -78,13 +78,15 @@ only for `make model`.
 ## Open items
 
 - Sign-off: the rows of `signoff/pending`. Hold on scan links missed the
-  extracted parasitics by up to 15 ps, and the ECO stage that should close
-  them did not converge in detailed routing (about 1,200 markers after three
-  iterations). Clock edges at TT are over 60 ps on 23 leaf pins. The two M4
+  extracted parasitics by up to 15 ps. An ECO with hold buffers did not
+  converge in detailed routing (about 1,200 markers after three iterations);
+  the ECO by threshold voltage left four endpoints at -1.8 ps, whose cells
+  are RVT already. Clock edges at TT are over 60 ps on 23 leaf pins. The two M4
   spacing markers need the floorplan gap of commit d0732c7, which has not been
   routed. The `rtl` check paired only part of the registers of the final
   netlist with the RTL; gate-level simulation and `equiv` pass, and the cause
-  has not been found. `runs/signoff.csv` comes from the recorded run.
+  has not been found. `make signoff` has not been run end to end from a clean
+  checkout; each of its stages has run through make on its own.
 - Own checks on run 7: clock skew 82.5 ps from the mean at SS against 50 ps,
   and one SRAM lead of 75.7 ps against 75 ps. The rebalanced tree of commit
   7820a88 meets both at the clock tree stage (run 8) but misses the 400 ps
