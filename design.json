@@ -56,6 +56,6 @@
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/gordes_ulc.sdc"]},
-  "goal": {"figure": "bench_prb_cycles", "claimed": 256},
+  "goal": {"figure": "bench_prb_cycles", "claimed": 320},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -151,3 +151,85 @@ address maps, the round counts, the macro sizes and the 240 x 120 um core, the
 pin counts and the setup budgets of the SRAM, crossbar and accumulate paths.
 The IR drop was not judged, because the plan leaves the M7 strap pitch to the
 implementation.
+
+Five lanes
+----------
+
+The default lane count was later changed from six to five, which moves the
+rate from 256 to 320 cycles a PRB, inside the 392 cycles that the carrier
+allows. The change was worked through the plan in the same way, and cases L1
+to L5 below are the result. Runs named ``test=...`` are the bench runs of
+``signoff/gordes_ulc.toml``, which builds the default of five lanes. The same
+bench also runs at six lanes (``signoff/gordes_ulc_lanes6.toml``,
+``make lanes6``) and at seven (``signoff/gordes_ulc_lanes7.toml``,
+``make lanes7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Five lanes take ten rounds of 32 cycles, so the sustained workload
+       reaches the specification's limit of 320 cycles a PRB only if the
+       next PRB is issued in the cycle after the last round, every time. A
+       single lost cycle between PRBs misses the limit.
+     - high
+     - None in the design. ``design.json`` claims 320, and the workload run
+       fails when consecutive PRBs are more than 32 x ceil(48 / lanes)
+       cycles apart.
+     - ``test=workload``, figure ``bench_prb_cycles`` against the goal of
+       at most 320. The bench runs of the three configurations gave 320,
+       256 and 224 at five, six and seven lanes.
+   * - L2
+     - The outline was fixed at RTL freeze from the six-lane netlist. Five
+       lanes remove one lane of about 640 um2, so that die would start at
+       about 51% utilization instead of 53%.
+     - medium
+     - The outline is derived again from the five-lane netlist, 2:1 at 53%,
+       and the sign-off goals hold the die to it.
+     - ``make check-floorplan`` on the five-lane placement. The sign-off
+       goals ``die_width_um``, ``die_height_um``, ``die_area_um2`` and
+       ``die_aspect``.
+   * - L3
+     - A lane count set anywhere but in the top level's default, such as a
+       define left in a flow setting or a netlist from an older run, would
+       harden six lanes while the bench runs five.
+     - medium
+     - The top level's default is the only setting. ``make check-lanes``
+       counts the MAC lane instances of the top level in the synthesis
+       report and fails unless they equal that default.
+     - Synthesis report ``synth_stat.txt``, checked by
+       ``make check-lanes``.
+   * - L4
+     - At five lanes the last round takes slots 45 to 47, which are layers
+       1 to 3 of subcarrier 11, so a one-layer PRB enables no lane in it.
+       An output half marked full only by an enabled lane's result would
+       never drain, and the lanes would stop at the next PRB that needs
+       that half.
+     - high
+     - None needed. The output unit marks the half full at the last step
+       of the last round, whether or not a lane was enabled in that round.
+     - ``test=vectors``: the model's cases, with one-layer PRBs back to back
+       among sections of two, three and four layers, every beat compared
+       with the model. Then sections of 1, 2, 3, 4, 1, 4, 1, 3 and 2
+       layers at full rate, every beat compared with the scoreboard, whose
+       first layer packets must leave at most 32 x ceil(48 / lanes) cycles
+       apart. At five lanes they left 320 cycles apart.
+   * - L5
+     - Every PRB takes a quarter longer at five lanes than at six. The
+       workload needed about 35,800 cycles of its 40,000-cycle wait for
+       outputs, and the watchdogs of the mixed and reset runs were sized at
+       six lanes, so a correct block could fail on a time-out.
+     - medium
+     - The bench takes the lane count from the define that sets the block's
+       default (five lanes when a netlist carries no define). Each wait
+       that spans PRBs, and each run's watchdog, is a fixed part plus the
+       PRBs' time at 32 x ceil(48 / lanes) cycles a PRB, with a margin.
+     - Every run at five, six and seven lanes. At five lanes the workload
+       used 35,858 of at most 46,400 cycles, and no run used more than 66%
+       of its watchdog.

@@ -322,6 +322,20 @@ registers need no reset (the AHB master drives IDLE while it is in reset), and
 its data phase is extended with ``hreadyout`` low until the slave's internal
 reset has ended.
 
+A transfer whose data phase is cut by ``hresetn`` gets no response, and a cut
+read changes nothing. A cut write is performed when ``hresetn`` falls at or
+after the first rising edge of ``core_clk`` that follows the bridge request,
+because the core has then seen the request before it sees the reset. When
+``hresetn`` falls before that edge, the write is dropped and the register
+keeps its old value. The bridge raises the request at the ``hclk`` edge that
+ends the write's first data cycle, provided that the write's address phase
+ends at least three ``hclk`` cycles after the last data cycle of the previous
+transfer and that the write is not the first access after an AHB reset.
+Otherwise the bridge is still completing the previous handshake, and it raises
+the request up to three ``hclk`` cycles later. A fall of ``hresetn`` within
+the synchronizer's setup and hold window of that ``core_clk`` edge can give
+either outcome.
+
 AHB-Lite registers
 ------------------
 

@@ -4,14 +4,20 @@ Gordes-ULC test plan
 The top-level testbench ``gordes_ulc_tb`` (``tb/gordes_ulc_tb.sv``) checks
 ``gordes_ulc`` at its ports against the interface document, and nothing else.
 It instantiates the block with its default lane count and never looks inside
-it. It is written from the interface document, independently of the RTL, and
-nothing in it depends on the lane count.
+it. It is written from the interface document, independently of the RTL. The
+bench reads the lane count from the define ``ULC_LANES`` (five when it is not
+set, which gives the longest waits), and derives from it every wait that spans
+PRBs, every run's watchdog and the rate that the workload must reach,
+32 x ceil(48 / lanes) cycles a PRB.
 
 The top level takes the default of ``LANES`` from the define ``ULC_LANES``,
-which is 6 when no build sets it. The sign-off configuration
+which is 5 when no build sets it. The sign-off configuration
 ``signoff/gordes_ulc_lanes7.toml`` reads ``signoff/gordes_ulc_lanes7.json``,
 which is ``design.json`` with ``ULC_LANES`` defined as 7, so the same bench
 runs at seven lanes with the goal ``bench_prb_cycles`` of at most 224.
+``signoff/gordes_ulc_lanes6.toml`` does the same at six lanes (at most 256).
+``make lanes6`` and ``make lanes7`` run them, so each accepted value of
+``LANES`` is simulated.
 
 The testbench
 -------------
@@ -137,7 +143,10 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
      - ``hresetn`` alone at its minimum length during register writes in
        mid-traffic, then a read and a write whose address phase is in the
        first ``hclk`` cycle after ``hresetn`` rises. Traffic must be
-       unaffected. Then an unmapped read in that first cycle, whose two
+       unaffected. Four directed writes are cut by ``hresetn`` before and
+       after the bridge request reaches the core, and the register must
+       hold exactly the old or the new value as the interface document
+       gives it. Then an unmapped read in that first cycle, whose two
        ERROR cycles must follow exactly two wait cycles, because the slave
        leaves reset on the second ``hclk`` edge after ``hresetn`` rises
      - AHB reset rules, S4
@@ -160,7 +169,9 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
      - The model's cases from ``tests/cases`` (mixed layer counts, random and
        extreme values, saturation at each step, rounding ties, two invalid
        descriptors), compared beat by beat with the model as well as with the
-       scoreboard
+       scoreboard. Then sections of 1, 2, 3, 4, 1, 4, 1, 3 and 2 layers at
+       full rate, every beat through the scoreboard and consecutive PRBs at
+       most 32 x ceil(48 / lanes) cycles apart (design review L4)
      - arithmetic, formats
 
 The vector files are written by ``python3 model/gen_vectors.py`` from the
@@ -247,18 +258,32 @@ in by hand. The copies were built and run outside the repository.
    * - AHB reset synchronizer with one stage
      - ahb_reset
      - ERROR from data cycle 2, expected 3
+   * - Output half marked full only when a lane is enabled
+     - vectors, mixed
+     - 9 required PRBs still missing
+   * - Four lanes built where the bench expects five
+     - workload
+     - 384 cycles a PRB, 5 lanes promise 320
+   * - Core copy of the AHB reset state tied to 1
+     - ahb_reset, resets
+     - FIRST_PRB reads 15a, expected 0a5
+   * - Counter read bit 31 forced to 0
+     - ``tests/counter_wrap``
+     - counter_wrap fails on the read after the carry into bit 31
 
 What is not covered
 -------------------
 
-* Counter bit 31 and saturation at 0xFFFFFFFF are not reached, because the
-  counters are read-only and bit 31 needs 2^31 events (at least 2.1 s of
-  simulated time at one event a cycle). A clear in the same cycle as an
-  increment is not aimed at.
-* Whether a register write is performed when ``hresetn`` falls within about
-  one ``core_clk`` cycle of the bridge request is left open by the interface
-  document, so the bench accepts the old or the new value. The core's copy
-  of the AHB reset state decides only that case, and no run checks it.
+* Counter bit 31 and saturation at 0xFFFFFFFF are not reached by this
+  bench, because the counters are read-only and bit 31 needs 2^31 events.
+  The unit bench ``tests/counter_wrap/counter_wrap.sh`` sets each counter to
+  0x7FFFFFFD by a simulator deposit inside ``ulc_registers`` and drives real
+  events through the carry into bit 31 and saturation. The mutants check of
+  the sign-off command runs the top-level bench only, so the mutant of bit 31
+  still survives there. A clear in the same cycle as an increment is not
+  aimed at.
+* A core reset while a bridge request is pending (``rtl/ulc_ahb_slave.v``,
+  the pending-request branch) is not reached.
 * Reserved register bits are not checked, because the interface document
   does not give their read value.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this

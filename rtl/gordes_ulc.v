@@ -1,8 +1,8 @@
 // Gordes-ULC top level
 
-// Lane count, 6 unless the build defines ULC_LANES
+// Lane count, 5 unless the build defines ULC_LANES
 `ifndef ULC_LANES
-`define ULC_LANES 6
+`define ULC_LANES 5
 `endif
 
 module gordes_ulc #(

@@ -87,11 +87,18 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# sustained workload at six lanes
+# sustained workload at five lanes: ceil(48 / 5) rounds of 32 cycles a PRB
 [[goal]]
 figure = "bench_prb_cycles"
-max = 256
+max = 320
 
 [[goal]]
 figure = "bench_lane_stall_cycles"
 max = 0
+
+# outline twice as wide as high
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

@@ -36,6 +36,16 @@ module gordes_ulc_tb;
 
     localparam bit [14:0] RESET_BEAT_USER = 15'd15 << 9;
 
+    // Lane count, from the define that sets the block's default. A netlist carries
+    // no define, so the bench then takes five lanes, whose runs are the longest.
+`ifdef ULC_LANES
+    localparam int LANES = `ULC_LANES;
+`else
+    localparam int LANES = 5;
+`endif
+    localparam int ROUNDS = (48 + LANES - 1) / LANES;
+    localparam int PRB_CYCLES = 32 * ROUNDS;
+
     // clocks and resets
     real core_period;
     real hclk_period;
@@ -171,6 +181,8 @@ module gordes_ulc_tb;
     bit finished;
     longint cycle;
     real watchdog_ns;
+    int watchdog_fixed;
+    int watchdog_prbs;
 
     function automatic real now_ns();
         return $realtime;
@@ -225,6 +237,11 @@ module gordes_ulc_tb;
     int sweep_steps;
     int reset_rounds;
     int queue_probe;
+
+    // time-out of a wait in core cycles, a fixed part and a quarter over the PRBs' time at the lane count
+    function automatic int prb_limit(input int fixed, input int prbs);
+        return fixed + prbs * PRB_CYCLES * 5 / 4;
+    endfunction
 
     function automatic bit [31:0] next_random(inout bit [31:0] state);
         /*verilator no_inline_task*/
@@ -443,6 +460,8 @@ module gordes_ulc_tb;
     int figure_prbs;
     longint last_prb_cycle;
     int prb_cycles_max;
+    bit section_timing;
+    longint section_cycles [$];
     bit [7:0] delivered [0:RING-1];
     int pos_tag [0:RING-1];
     int pos_state [0:RING-1];
@@ -533,6 +552,9 @@ module gordes_ulc_tb;
             sb_cur = exp_q.pop_front();
             sb_active = 1;
             sb_layer = 0;
+            if (section_timing) begin
+                section_cycles.push_back(cycle);
+            end
             if (check_delivered && delivered[pos] != 8'hff) begin
                 fail($sformatf("output for %s whose samples were not all delivered (groups %b)", pos_name(pos),
                                delivered[pos]));
@@ -1159,7 +1181,24 @@ module gordes_ulc_tb;
     // ------------------------------------------------------------------
     // AHB-Lite master
 
+    localparam int CUT_DROPPED = 0;
+    localparam int CUT_DONE = 1;
+    localparam int CUT_EITHER = 2;
+
     int ahb_timeout_cycles;
+
+    // hclk edge that ends a transfer's first data cycle, and the first core_clk edge after it
+    real ahb_request_ns;
+    real ahb_sample_ns;
+    real ahb_reset_fall_ns;
+    real last_core_edge_ns;
+
+    always @(posedge core_clk) begin
+        last_core_edge_ns = now_ns();
+        if (ahb_request_ns >= 0.0 && ahb_sample_ns < 0.0 && now_ns() > ahb_request_ns) begin
+            ahb_sample_ns = now_ns();
+        end
+    end
 
     task automatic ahb_idle();
         m_hsel <= 1'b0;
@@ -1174,6 +1213,8 @@ module gordes_ulc_tb;
         rdata = 0;
         error = 0;
         aborted = 0;
+        ahb_request_ns = -1.0;
+        ahb_sample_ns = -1.0;
         if (sync) begin
             @(posedge hclk);
         end
@@ -1207,6 +1248,9 @@ module gordes_ulc_tb;
             if (!hresetn) begin
                 aborted = 1;
                 return;
+            end
+            if (waits == 0) begin
+                ahb_request_ns = now_ns();
             end
             if (first_error && !hreadyout) begin
                 fail($sformatf("AHB ERROR response at %h lasts more than two cycles", addr));
@@ -1436,11 +1480,42 @@ module gordes_ulc_tb;
             core_rst_n = 1'b1;
         endtask
 
-        static task ahb_reset_pulse();
+        static task ahb_reset_fall();
+            ahb_reset_fall_ns = now_ns();
             hresetn = 1'b0;
+        endtask
+
+        static task ahb_reset_pulse();
+            ahb_reset_fall();
             #(ahb_reset_ns);
             hresetn = 1'b1;
         endtask
+
+        // A write cut by an AHB reset is performed when hresetn fell at or after the first core_clk edge
+        // that follows its bridge request, and dropped when it fell before. The request is raised at the
+        // end of the first data cycle when the write starts with the bridge idle. The simulation has no
+        // delays, so only a fall within 0.02 ns of that edge is taken as either.
+        static task cut_write_outcome(output int outcome);
+            if (ahb_request_ns < 0.0 || ahb_reset_fall_ns < ahb_request_ns) begin
+                outcome = CUT_DROPPED;
+            end else if (ahb_sample_ns < 0.0) begin
+                fail("no core_clk edge after the bridge request of a write cut by an AHB reset");
+                outcome = CUT_EITHER;
+            end else if (ahb_reset_fall_ns > ahb_sample_ns - 0.02 && ahb_reset_fall_ns < ahb_sample_ns + 0.02) begin
+                outcome = CUT_EITHER;
+            end else begin
+                outcome = (ahb_reset_fall_ns < ahb_sample_ns) ? CUT_DROPPED : CUT_DONE;
+            end
+        endtask
+
+        static function bit cut_value_ok(input int outcome, input bit [8:0] seen, input bit [8:0] prior,
+                                         input bit [8:0] written);
+            case (outcome)
+                CUT_DROPPED: return seen == prior;
+                CUT_DONE: return seen == written;
+                default: return seen == prior || seen == written;
+            endcase
+        endfunction
 
         // ------------------------------------------------------------------
         // test steps
@@ -1509,7 +1584,7 @@ module gordes_ulc_tb;
                     return;
                 end
             end
-            progress($sformatf("%s: %0d PRBs out so far", what, prbs_out));
+            progress($sformatf("%s: %0d PRBs out so far, after %0d of at most %0d cycles", what, prbs_out, n, limit));
         endtask
 
         static task wait_fft_idle(input int limit, input string what);
@@ -1592,7 +1667,7 @@ module gordes_ulc_tb;
             end
             progress($sformatf("%s: resuming at PRB %0d, required from PRB %0d", what, start, q0));
             add_desc(slot, symbol, start, last - start + 1, layers, set, q0, 0);
-            wait_outputs(20000 + 300 * (last - start + 1), what);
+            wait_outputs(prb_limit(4000, last - start + 1), what);
         endtask
 
         // ------------------------------------------------------------------
@@ -1646,7 +1721,7 @@ module gordes_ulc_tb;
             figure_on = 1;
             figure_skip = 4;
             fft_run = 1;
-            wait_outputs(40000, "workload");
+            wait_outputs(prb_limit(2000, 111), "workload");
             wait_core(100);
 
             reg_read(LANE_STALL_COUNT, lane_stall);
@@ -1665,6 +1740,15 @@ module gordes_ulc_tb;
             progress($sformatf("%0d PRBs, %0d layer packets, %0d beats checked", prbs_out, layers_out, beats_out));
             $display("FIGURE prb_cycles %0d", prb_cycles_max);
             $display("FIGURE lane_stall_cycles %0d", lane_stall);
+
+            // check the rate that the lane count promises
+            if (prb_cycles_max == 0 || prb_cycles_max > PRB_CYCLES) begin
+                fail($sformatf("%0d cycles a PRB in the workload, %0d lanes promise %0d", prb_cycles_max, LANES,
+                               PRB_CYCLES));
+            end
+            if (lane_stall != 0) begin
+                fail($sformatf("LANE_STALL_COUNT %0d in the workload, expected 0", lane_stall));
+            end
         endtask
 
         // ------------------------------------------------------------------
@@ -1710,7 +1794,7 @@ module gordes_ulc_tb;
                 end
             end
             fft_run = 1;
-            wait_outputs(40000, "random sections");
+            wait_outputs(prb_limit(4000, 48), "random sections");
             total = 48;
 
             // alternating ready with four layers
@@ -1719,7 +1803,7 @@ module gordes_ulc_tb;
             fft_gap_percent = 0;
             fft_add(0, 4, 0, 7);
             add_desc(0, 4, 0, 8, 4, 1);
-            wait_outputs(10000, "alternating ready");
+            wait_outputs(prb_limit(2000, 8), "alternating ready");
             total = total + 8;
 
             // ready held low at the start of every drain
@@ -1730,7 +1814,7 @@ module gordes_ulc_tb;
                 sink_state = 0;
                 fft_add(0, 5 + h, 0, 5);
                 add_desc(0, 5 + h, 0, 6, 4, 2 + h);
-                wait_outputs(10000, $sformatf("hold %0d", holds[h]));
+                wait_outputs(prb_limit(2000, 6), $sformatf("hold %0d", holds[h]));
                 total = total + 6;
             end
 
@@ -1739,7 +1823,7 @@ module gordes_ulc_tb;
             sink_hold = 700;
             fft_add(0, 9, 0, 3);
             add_desc(0, 9, 0, 4, 4, 6);
-            wait_outputs(10000, "hold 700");
+            wait_outputs(prb_limit(4000, 4), "hold 700");
             total = total + 4;
             sink_mode = SINK_READY;
 
@@ -1749,7 +1833,7 @@ module gordes_ulc_tb;
             wait_fft_idle(5000, "staged PRBs");
             fh_push_weight(9, 65);
             add_desc(0, 10, 0, 2, 3, 9);
-            wait_outputs(10000, "fresh set");
+            wait_outputs(prb_limit(2000, 2), "fresh set");
             total = total + 2;
             wait_core(50);
 
@@ -1812,8 +1896,8 @@ module gordes_ulc_tb;
 
             fft_run = 1;
             progress("symbol 0 partly covered, gap to symbol 10, partial symbol 13, empty slot, wrap");
-            wait_outputs(60000, "slots");
-            wait_fft_idle(20000, "slots");
+            wait_outputs(prb_limit(8000, 48), "slots");
+            wait_fft_idle(prb_limit(2000, 5), "slots");
             wait_core(200);
             reg_check(PRB_COUNT, total, 32'hffffffff, "PRB_COUNT");
             reg_check(PRB_SKIP_COUNT, 0, 32'hffffffff, "PRB_SKIP_COUNT");
@@ -1865,8 +1949,8 @@ module gordes_ulc_tb;
 
             progress("sample packets of the wrong length");
             fft_run = 1;
-            wait_outputs(30000, "errors");
-            wait_fft_idle(20000, "errors");
+            wait_outputs(prb_limit(3000, 18), "errors");
+            wait_fft_idle(prb_limit(2000, 5), "errors");
             wait_core(200);
             reg_check(PRB_COUNT, total, 32'hffffffff, "PRB_COUNT");
             reg_check(PRB_SKIP_COUNT, 2, 32'hffffffff, "PRB_SKIP_COUNT");
@@ -1909,7 +1993,7 @@ module gordes_ulc_tb;
                 grp_stop[g] = 1 + 12 + g % 3;
             end
             fft_run = 1;
-            wait_fft_idle(20000, "staggered stop");
+            wait_fft_idle(prb_limit(2000, 14), "staggered stop");
             progress("groups between packets at PRBs 12 to 14, core reset");
             reset_offset();
             core_reset_pulse();
@@ -1925,8 +2009,8 @@ module gordes_ulc_tb;
             for (int g = 0; g < group_count; g++) begin
                 grp_stop[g] = 1 + 30;
             end
-            wait_outputs(20000, "after staggered resume");
-            wait_fft_idle(20000, "PRBs up to 29");
+            wait_outputs(prb_limit(4000, 19), "after staggered resume");
+            wait_fft_idle(prb_limit(2000, 5), "PRBs up to 29");
             wait_core(300);
             progress("PRBs 11 to 14 and 20 skipped");
             reg_check(PRB_SKIP_COUNT, 5, 32'hffffffff, "PRB_SKIP_COUNT after staggered resume");
@@ -1948,8 +2032,8 @@ module gordes_ulc_tb;
             for (int g = 0; g < group_count; g++) begin
                 grp_stop[g] = 1 << 30;
             end
-            wait_outputs(20000, "after aligned resume");
-            wait_fft_idle(20000, "PRBs up to 40");
+            wait_outputs(prb_limit(4000, 11), "after aligned resume");
+            wait_fft_idle(prb_limit(2000, 5), "PRBs up to 40");
             wait_core(300);
             progress("PRB 30 skipped");
             reg_check(PRB_SKIP_COUNT, 1, 32'hffffffff, "PRB_SKIP_COUNT after aligned resume");
@@ -1970,7 +2054,7 @@ module gordes_ulc_tb;
         static task place_groups(input int symbol, input int p, input string what);
             int n;
             add_desc(0, symbol, 0, p, 4, 1);
-            wait_outputs(20000, what);
+            wait_outputs(prb_limit(4000, 9), what);
             n = 0;
             while (!fft_parked() && n < 20000) begin
                 @(posedge core_clk);
@@ -2009,8 +2093,8 @@ module gordes_ulc_tb;
             start_core(0);
             load_sets(32'h00000002);
             add_desc(0, symbol, p, 9, 4, 1, p + lead + 2, p + lead + 2);
-            wait_outputs(20000, what);
-            wait_fft_idle(20000, what);
+            wait_outputs(prb_limit(4000, 9), what);
+            wait_fft_idle(prb_limit(2000, 5), what);
             wait_core(300);
             reg_check(PRB_SKIP_COUNT, lead + 2, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
             reg_check(PRB_COUNT, 7 - lead, 32'hffffffff, {what, ": PRB_COUNT"});
@@ -2053,8 +2137,8 @@ module gordes_ulc_tb;
             for (int g = 0; g < group_count; g++) begin
                 grp_stop[g] = 1 << 30;
             end
-            wait_outputs(20000, what);
-            wait_fft_idle(20000, what);
+            wait_outputs(prb_limit(4000, 9), what);
+            wait_fft_idle(prb_limit(2000, 5), what);
             wait_core(300);
             reg_check(PRB_SKIP_COUNT, 2, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
             reg_check(PRB_COUNT, 7, 32'hffffffff, {what, ": PRB_COUNT"});
@@ -2113,6 +2197,9 @@ module gordes_ulc_tb;
                 @(posedge core_clk);
                 n = n + 1;
             end
+            if (n >= 20000) begin
+                fail("weight packet never reached beat 30");
+            end
             progress("core reset at beat 30 of a weight packet");
             core_reset_with_access("reset in a weight packet");
             recover(0, 0, 40, 32'h00000007, 4, "after reset in a weight packet");
@@ -2124,9 +2211,12 @@ module gordes_ulc_tb;
             fft_add(0, 1, 0, 40);
             add_desc(0, 1, 0, 41, 2, 1);
             n = 0;
-            while (!(fft_pending && fft_group == 3 && grp_beat[3] == 5 && fft_front_prb(0, 1) > 8) && n < 30000) begin
+            while (!(fft_pending && fft_group == 3 && grp_beat[3] == 5 && fft_front_prb(0, 1) > 8) && n < prb_limit(4000, 12)) begin
                 @(posedge core_clk);
                 n = n + 1;
+            end
+            if (n >= prb_limit(4000, 12)) begin
+                fail("group 3 never reached subcarrier 5 past PRB 8");
             end
             progress("core reset at subcarrier 5 of group 3");
             core_reset_with_access("reset in a sample packet");
@@ -2139,9 +2229,12 @@ module gordes_ulc_tb;
             add_desc(0, 2, 0, 41, 4, 0);
             sink_percent = 50;
             n = 0;
-            while (!(pk_count == 2 && fft_front_prb(0, 2) > 6) && n < 30000) begin
+            while (!(pk_count == 2 && fft_front_prb(0, 2) > 6) && n < prb_limit(4000, 10)) begin
                 @(posedge core_clk);
                 n = n + 1;
+            end
+            if (n >= prb_limit(4000, 10)) begin
+                fail("no layer packet reached beat 2 past PRB 6");
             end
             progress("core reset after beat 2 of a layer packet");
             core_reset_with_access("reset in a layer packet");
@@ -2205,6 +2298,48 @@ module gordes_ulc_tb;
             end
         endtask
 
+        // A write of FIRST_PRB from an idle bridge, cut by hresetn halfway between its request edge and the
+        // next core_clk edge (place 0), or half a core cycle (place 1) or one and a half (place 2) after it.
+        static task cut_write(input bit [31:0] value, input int place, input bit [31:0] prior);
+            bit [31:0] d;
+            bit e;
+            bit [31:0] fork_data;
+            bit fork_error;
+            bit fork_aborted;
+            real sample_ns;
+            int outcome;
+            repeat (4) @(posedge hclk);
+            ahb_request_ns = -1.0;
+            fork
+                ahb_transfer(1, FIRST_PRB, value, 3'b010, 1, fork_data, fork_error, fork_aborted);
+            join_none
+            wait (ahb_request_ns >= 0.0);
+            sample_ns = last_core_edge_ns + core_period;
+            if (place == 0) begin
+                #((sample_ns - now_ns()) / 2.0);
+            end else begin
+                #(sample_ns - now_ns() + core_period * (place - 0.5));
+            end
+            if (place == 0) begin
+                progress($sformatf("hresetn %0.2f ns after the request edge of a FIRST_PRB write, %0.2f ns before the next core_clk edge",
+                                   now_ns() - ahb_request_ns, sample_ns - now_ns()));
+            end else begin
+                progress($sformatf("hresetn %0.2f ns after the request edge of a FIRST_PRB write, %0.2f ns after the next core_clk edge",
+                                   now_ns() - ahb_request_ns, now_ns() - sample_ns));
+            end
+            ahb_reset_fall();
+            #(ahb_reset_ns);
+            cut_write_outcome(outcome);
+            if (outcome != (place == 0 ? CUT_DROPPED : CUT_DONE)) begin
+                fail($sformatf("cut write placed at %0d, outcome %0d", place, outcome));
+            end
+            ahb_release_with_access(0, FIRST_PRB, 0, d, e);
+            if (e || !cut_value_ok(outcome, d[8:0], prior[8:0], value[8:0])) begin
+                fail($sformatf("FIRST_PRB reads %h ERROR %b after a write of %h cut by hresetn, expected %h", d[8:0], e,
+                               value[8:0], outcome == CUT_DONE ? value[8:0] : prior[8:0]));
+            end
+        endtask
+
         static task test_ahb_reset();
             bit [31:0] d;
             bit e;
@@ -2213,6 +2348,7 @@ module gordes_ulc_tb;
             bit fork_aborted;
             bit [31:0] prior;
             bit [31:0] value;
+            int outcome;
             start_core(0);
             load_sets(32'h0000000f);
             sink_mode = SINK_RANDOM;
@@ -2235,19 +2371,21 @@ module gordes_ulc_tb;
                 join_none
                 @(posedge hclk);
                 #(hclk_period * (0.3 + pick(rng_test, 0, 5)));
-                hresetn = 1'b0;
+                ahb_reset_fall();
                 #(ahb_reset_ns);
+                cut_write_outcome(outcome);
                 ahb_release_with_access(0, FIRST_PRB, 0, d, e);
                 if (e) begin
                     fail("read of FIRST_PRB in the first cycle after hresetn got ERROR");
-                end else if (d[8:0] != prior[8:0] && d[8:0] != value[8:0]) begin
-                    fail($sformatf("FIRST_PRB reads %h after an AHB reset, expected %h or %h", d[8:0], prior[8:0],
-                                   value[8:0]));
+                end else if (!cut_value_ok(outcome, d[8:0], prior[8:0], value[8:0])) begin
+                    fail($sformatf("FIRST_PRB reads %h after an AHB reset %0.2f ns after the write's request edge, expected %h (old %h, new %h, outcome %0d)",
+                                   d[8:0], ahb_reset_fall_ns - ahb_request_ns, outcome == CUT_DONE ? value[8:0] : prior[8:0],
+                                   prior[8:0], value[8:0], outcome));
                 end
                 prior = d[8:0];
 
                 // a write as the first access, then read back
-                hresetn = 1'b0;
+                ahb_reset_fall();
                 #(ahb_reset_ns);
                 value = (i * 151 + 17) & 32'h1ff;
                 ahb_release_with_access(1, FIRST_PRB, value, d, e);
@@ -2261,7 +2399,14 @@ module gordes_ulc_tb;
                 ahb_release_unmapped();
             end
 
-            wait_outputs(30000, "traffic across AHB resets");
+            // writes cut between the bridge request and the core's first look at it, and after that
+            reg_write(FIRST_PRB, 32'h0a5);
+            cut_write(32'h15a, 0, 32'h0a5);
+            cut_write(32'h0c3, 0, 32'h0a5);
+            cut_write(32'h13c, 1, 32'h0a5);
+            cut_write(32'h099, 2, 32'h13c);
+
+            wait_outputs(prb_limit(4000, 41), "traffic across AHB resets");
             wait_core(100);
             reg_check(PRB_COUNT, 41, 32'hffffffff, "PRB_COUNT");
             reg_check(ERROR, 0, 32'hf, "ERROR");
@@ -2299,11 +2444,14 @@ module gordes_ulc_tb;
             bit [31:0] prior;
             bit done;
             int n;
+            int outcome;
             prior = 0;
             reg_write(FIRST_PRB, 0);
             for (int step = 0; step < sweep_steps; step++) begin
                 value = (step * 37 + 11) & 32'h1ff;
-                @(posedge hclk);
+
+                // start from an idle bridge, so that the request is raised at the end of the first data cycle
+                repeat (4) @(posedge hclk);
                 done = 0;
                 fork
                     begin
@@ -2341,10 +2489,12 @@ module gordes_ulc_tb;
                         fail($sformatf("FIRST_PRB reads %h in the first cycle after a core reset", d[8:0]));
                     end
                 end else begin
+                    cut_write_outcome(outcome);
                     ahb_transfer(0, FIRST_PRB, 0, 3'b010, 1, d, e, a);
-                    if (kind == 1 && (e || (d[8:0] != prior[8:0] && d[8:0] != value[8:0]))) begin
-                        fail($sformatf("FIRST_PRB reads %h ERROR %b after an AHB reset %0d ns into a write", d[8:0], e,
-                                       step));
+                    if (kind == 1 && (e || !cut_value_ok(outcome, d[8:0], prior[8:0], value[8:0]))) begin
+                        fail($sformatf("FIRST_PRB reads %h ERROR %b after an AHB reset %0d ns into a write, expected %h (old %h, new %h, outcome %0d)",
+                                       d[8:0], e, step, outcome == CUT_DONE ? value[8:0] : prior[8:0], prior[8:0],
+                                       value[8:0], outcome));
                     end
                     if (kind == 2 && !e && d[8:0] != 0) begin
                         fail($sformatf("FIRST_PRB reads %h after both resets", d[8:0]));
@@ -2396,7 +2546,7 @@ module gordes_ulc_tb;
                 wait_core(10);
                 check_reset_state("after both resets");
                 recover(0, 4 * i, 30, 32'h0000000f, 4, "after both resets");
-                wait_fft_idle(20000, "after both resets");
+                wait_fft_idle(prb_limit(2000, 5), "after both resets");
                 wait_core(100);
                 check_error_flags(error_word(), 32'hd, "after both resets");
                 reg_check(PRB_COUNT, prbs_epoch, 32'hffffffff, "PRB_COUNT after both resets");
@@ -2422,7 +2572,7 @@ module gordes_ulc_tb;
             add_desc(0, 12, 0, 4, 4, 0);
             wait_fh_idle(1000, "final descriptor");
             fft_run = 1;
-            wait_outputs(5000, "after the sweep");
+            wait_outputs(prb_limit(2000, 4), "after the sweep");
             if (reset_beats != core_resets) begin
                 fail($sformatf("%0d reset beats after %0d core resets", reset_beats, core_resets));
             end
@@ -2603,7 +2753,7 @@ module gordes_ulc_tb;
             if (!v[14]) begin
                 fail($sformatf("STATUS %h while the layer stream is held", v));
             end
-            wait_outputs(5000, "two PRBs");
+            wait_outputs(prb_limit(3000, 2), "two PRBs");
             sink_mode = SINK_READY;
             wait_core(20);
             reg_read(STATUS, v);
@@ -2649,7 +2799,7 @@ module gordes_ulc_tb;
             for (int g = 0; g < group_count; g++) begin
                 grp_stop[g] = 1 << 30;
             end
-            wait_outputs(40000, "full queue");
+            wait_outputs(prb_limit(3000, queue_probe), "full queue");
             reg_check(PRB_COUNT, queue_probe, 32'hffffffff, "PRB_COUNT after the full queue");
             reg_read(STATUS, v);
             if (v[6:0] != 0) begin
@@ -2760,7 +2910,7 @@ module gordes_ulc_tb;
             sink_mode = SINK_RANDOM;
             sink_percent = 75;
             fft_run = 1;
-            wait_outputs(20000, "vectors");
+            wait_outputs(prb_limit(3000, 13), "vectors");
             wait_fft_idle(5000, "vectors");
             wait_core(100);
             if (vec_index != vec_params[3]) begin
@@ -2770,6 +2920,76 @@ module gordes_ulc_tb;
             reg_check(ERROR, vec_params[6], 32'hf, "ERROR");
             reg_check(DESC_ERROR_COUNT, vec_params[7], 32'hffffffff, "DESC_ERROR_COUNT");
             reg_check(PRB_SKIP_COUNT, vec_params[8], 32'hffffffff, "PRB_SKIP_COUNT");
+
+            layer_sections();
+        endtask
+
+        // Sections of one to four layers at full rate. At five lanes the last round takes slots 45 to 47,
+        // which are layers 1 to 3 of subcarrier 11, so a one-layer PRB enables no lane in that round and
+        // its output half must still be marked full.
+        static task layer_sections();
+            int layers [0:8];
+            int counts [0:8];
+            int first_slot;
+            int enabled;
+            int prb;
+            int gap;
+            int longest;
+            layers = '{1, 2, 3, 4, 1, 4, 1, 3, 2};
+            counts = '{3, 2, 2, 2, 1, 1, 2, 1, 1};
+            vec_mode = 0;
+            sink_mode = SINK_READY;
+            load_sets(32'h0000000f);
+            reg_write(CTRL, 32'h3);
+
+            // report the lanes that each layer count enables in the last round
+            first_slot = (ROUNDS - 1) * LANES;
+            for (int l = 1; l <= 4; l++) begin
+                enabled = 0;
+                for (int n = first_slot; n < 48 && n < first_slot + LANES; n++) begin
+                    if (n % 4 < l) begin
+                        enabled = enabled + 1;
+                    end
+                end
+                progress($sformatf("%0d layers: last round %0d takes slots %0d to %0d, %0d of %0d lanes enabled", l,
+                                   ROUNDS - 1, first_slot, 47, enabled, LANES));
+            end
+
+            // send the samples at full rate and queue the sections
+            progress("sections of 1, 2, 3, 4, 1, 4, 1, 3 and 2 layers, TREADY always high");
+            section_cycles.delete();
+            section_timing = 1;
+            fft_add(2, 6, 0, 14);
+            prb = 0;
+            for (int i = 0; i < 9; i++) begin
+                add_desc(2, 6, prb, counts[i], layers[i], i % 4);
+                prb = prb + counts[i];
+            end
+            wait_outputs(prb_limit(3000, prb), "layer sections");
+            section_timing = 0;
+            wait_fft_idle(5000, "layer sections");
+            wait_core(50);
+
+            // check that consecutive PRBs leave no further apart than the lane count's rate
+            longest = 0;
+            for (int i = 1; i < section_cycles.size(); i++) begin
+                gap = int'(section_cycles[i] - section_cycles[i - 1]);
+                if (gap > longest) begin
+                    longest = gap;
+                end
+            end
+            progress($sformatf("layer sections: %0d PRBs, first layers at most %0d cycles apart, %0d lanes promise %0d",
+                               section_cycles.size(), longest, LANES, PRB_CYCLES));
+            if (section_cycles.size() != prb) begin
+                fail($sformatf("layer sections: %0d PRBs out, %0d sent", section_cycles.size(), prb));
+            end
+            if (longest > PRB_CYCLES) begin
+                fail($sformatf("layer sections: first layers of consecutive PRBs %0d cycles apart, more than %0d",
+                               longest, PRB_CYCLES));
+            end
+            reg_check(PRB_COUNT, prb, 32'hffffffff, "PRB_COUNT after the layer sections");
+            reg_check(LANE_STALL_COUNT, 0, 32'hffffffff, "LANE_STALL_COUNT after the layer sections");
+            reg_check(PRB_SKIP_COUNT, 0, 32'hffffffff, "PRB_SKIP_COUNT after the layer sections");
         endtask
 
     endclass
@@ -2844,6 +3064,7 @@ module gordes_ulc_tb;
         prbs_epoch = 0;
         layers_out = 0;
         figure_on = 0;
+        section_timing = 0;
         figure_skip = 0;
         figure_prbs = 0;
         last_prb_cycle = 0;
@@ -2886,6 +3107,10 @@ module gordes_ulc_tb;
         held_beat = 0;
         axi_checks = 0;
         ahb_timeout_cycles = 400;
+        ahb_request_ns = -1.0;
+        ahb_sample_ns = -1.0;
+        ahb_reset_fall_ns = -1.0;
+        last_core_edge_ns = 0.0;
         for (int g = 0; g < group_count; g++) begin
             grp_next[g] = 0;
             grp_beat[g] = -1;
@@ -2945,16 +3170,63 @@ module gordes_ulc_tb;
         rng_sink = 32'hc2b2ae35 ^ (seed * 13);
         rng_fh = 32'h27d4eb2f ^ (seed * 31);
         data_seed = mix(seed + 32'h51ed270b);
-        watchdog_ns = 50000;
-        if (test_name == "workload" || test_name == "mixed" || test_name == "slots") begin
-            watchdog_ns = 70000;
-        end
-        progress($sformatf("run %s, seed %0d, core period %0.3f ns, hclk period %0.3f ns", test_name, seed,
-                           core_period, hclk_period));
+        progress($sformatf("run %s, seed %0d, core period %0.3f ns, hclk period %0.3f ns, %0d lanes, %0d cycles a PRB",
+                           test_name, seed, core_period, hclk_period, LANES, PRB_CYCLES));
         if (core_period <= 0.0) begin
             core_period = 1.0;
         end
         core_reset_ns = (16.0 * core_period > 4.0 * hclk_period) ? 16.0 * core_period : 4.0 * hclk_period;
+
+        // Size the watchdog from the run's fixed cycles and the PRBs it takes at the lane count's rate,
+        // with half of that again as margin.
+        case (test_name)
+            "workload": begin
+                watchdog_fixed = 2000;
+                watchdog_prbs = 112;
+            end
+            "mixed": begin
+                watchdog_fixed = 7000;
+                watchdog_prbs = 83;
+            end
+            "slots": begin
+                watchdog_fixed = 6000;
+                watchdog_prbs = 44;
+            end
+            "errors": begin
+                watchdog_fixed = 2000;
+                watchdog_prbs = 16;
+            end
+            "skip": begin
+                watchdog_fixed = 7000;
+                watchdog_prbs = 71;
+            end
+            "core_reset": begin
+                watchdog_fixed = 6000;
+                watchdog_prbs = 100;
+            end
+            "ahb_reset": begin
+                watchdog_fixed = 1000;
+                watchdog_prbs = 41;
+            end
+            "resets": begin
+                watchdog_fixed = 15000;
+                watchdog_prbs = 73;
+            end
+            "registers": begin
+                watchdog_fixed = 11000;
+                watchdog_prbs = 72;
+            end
+            "vectors": begin
+                watchdog_fixed = 2000;
+                watchdog_prbs = 28;
+            end
+            default: begin
+                watchdog_fixed = 1000;
+                watchdog_prbs = 0;
+            end
+        endcase
+        watchdog_ns = 1.5 * (watchdog_fixed + watchdog_prbs * PRB_CYCLES) * core_period;
+        progress($sformatf("watchdog at %0.0f ns", watchdog_ns));
         ahb_reset_ns = (4.0 * hclk_period > 4.0 * core_period) ? 4.0 * hclk_period : 4.0 * core_period;
 
         // power-up reset at minimum length
