@@ -41,8 +41,8 @@ gated. ``LANES`` is a parameter of the top level, accepted from 5 to 7.
 Size and lane count
 -------------------
 
-The first synthesis at six lanes (ORFS synthesis at the slow corner with
-LVT, RVT and SLVT cells, before scan and repair) gave these counts:
+The synthesis at five lanes (ORFS synthesis at the slow corner with LVT, RVT
+and SLVT cells, before scan and repair) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -50,40 +50,40 @@ LVT, RVT and SLVT cells, before scan and repair) gave these counts:
    * - Unit
      - Cells
      - Flip-flops
-   * - MAC lanes, six of about 5,180 each
-     - 31,056
-     - 1,836
+   * - MAC lanes, five of about 5,240 each
+     - 26,203
+     - 1,530
    * - Sample staging
-     - 7,679
+     - 7,632
      - 1,752
    * - Output
-     - 7,516
-     - 3,595
+     - 7,345
+     - 3,552
    * - Descriptor input
-     - 3,932
+     - 3,925
      - 775
    * - Weight banks and crossbar
-     - 3,270
+     - 3,261
      - 1,250
    * - AHB registers and bridge (both halves)
-     - 2,349
-     - 409
+     - 2,324
+     - 402
    * - Scheduler
-     - 1,477
-     - 316
-   * - Reset synchronizers, top level
-     - 19
-     - 4
+     - 1,473
+     - 311
+   * - Top level, reset synchronizers and wrappers
+     - 228
+     - 12
    * - Total, with nine macros
-     - 57,307
-     - 9,939
+     - 52,391
+     - 9,584
 
-Five lanes would come nearest the 50,000-cell estimate, at about 52,000
-cells. ``LANES`` is set to 6 all the same, because five lanes take 320 cycles
-a PRB, and the sustained workload must reach 256 cycles a PRB (the
-specification's limit ``bench_prb_cycles``). Six lanes leave 136 of the 392
-cycles that the carrier allows as margin. Seven lanes would add about 5,200
-cells for 224 cycles a PRB.
+``LANES`` is 5, the value that comes nearest the 50,000-cell estimate. Six
+lanes gave 57,307 cells and seven 63,660. Five lanes take ceil(48 / 5) = 10
+rounds of 32 cycles, 320 cycles a PRB, which is the specification's limit
+``bench_prb_cycles`` and leaves 72 of the 392 cycles that the carrier allows.
+Six and seven lanes stay accepted values of the parameter and are simulated,
+but only five are implemented.
 
 Data path
 ---------
@@ -399,11 +399,15 @@ each SRAM.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at six lanes. An RTL change after the freeze needs a reason
-from a report, a review finding or a failing test, and its run record gives
-that reason. The outline below follows from the frozen netlist as ORFS
-synthesizes it with the flow settings, and the sign-off configuration holds
-the die to it as goals.
+The RTL is frozen at five lanes. It was first frozen at six, and frozen again
+at five when the specification's limit ``bench_prb_cycles`` moved from 256 to
+320 cycles a PRB, because five lanes come nearest the 50,000-cell estimate. An
+RTL change after the freeze needs a reason from a report, a review finding or
+a failing test, and its run record gives that reason. The outline below
+follows from the five-lane netlist as ORFS synthesizes it with the flow
+settings. It is fixed by number in the floorplan script, and the sign-off
+configuration holds the die to it as goals, so a later netlist changes the
+utilization and never the outline.
 
 .. list-table::
    :header-rows: 1
@@ -411,37 +415,76 @@ the die to it as goals.
    * - Quantity
      - Value
    * - Synthesized standard cells
-     - 7,956.9 um2
+     - 7,308.3 um2
    * - Macros, nine
      - 8,661.0 um2
    * - Core
-     - 250.56 x 125.28 um, 31,390.2 um2
+     - 245.70 x 122.85 um, 30,184.3 um2
    * - Utilization at the floorplan
-     - 52.94%
+     - 52.91%
    * - Die
-     - 254.88 x 127.44 um, 32,481.9 um2
+     - 250.02 x 125.01 um, 31,255.0 um2
 
-The core height is a whole number of 0.27 um rows, which puts the utilization
-slightly under 53%. The die adds four rows (1.08 um) above and below the core
-and twice that to its west and east, so it is 2:1 as well.
+The core height is a whole number of 0.27 um rows (455), which puts the
+utilization slightly under 53%. The die adds four rows (1.08 um) above and
+below the core and twice that to its west and east, so it is 2:1 as well.
 
 Clock tree
 ----------
 
-The core clock enters at the north edge and drives a balanced trunk over the
-lanes. The SRAM clock pins are taken off the register tree and joined to it
-nearer the root, so that the SRAMs are clocked about 60 ps before the
-registers that drive their inputs at FF. Their input hold of 50 ps is then met
-by the clock-to-output and wire of those registers, and the early clock is
-charged to the input setup paths, which have several hundred picoseconds to
-spare. Port registers are held near the tree's mean arrival.
+The core clock enters at the north edge. A buffer under the port drives a
+trunk to the core's centre, and from there an H-tree reaches eight taps, one
+for each region of a 4 x 2 grid over the core (about 61 x 61 um each). The
+trunk is four BUFx16f stages (root, centre, the centres of the two halves, and
+the taps), and each wire between them is at most about 80 um. Every tap sits
+at the centre of the sinks of its region, so the taps see the clock within a
+few picoseconds of each other. Below each tap, the tree builder builds the
+region's tree to its registers and clock gates, and a tree below every clock
+gate. A gate whose registers lie in two regions gets a copy in each region
+that holds at least 16 of them and a fifth of the total.
 
-The tree builder balances the gated branches with delay buffers that take
-over a group's long wire, which left some gates 80 ps early in the first
-routed run. After the builder, each gate and each leaf of the free tree is
-judged by the centre of its registers' arrivals at SS. A delay buffer that
-serves only late groups is bypassed, and an early group gets buffers ahead of
-its clock input, so that every register lies within 50 ps of the mean.
+The registers behind a gate see the clock later than the free registers of
+the same tap, by the gate and its own tree. Each gate and each leaf of a free
+tree is therefore judged by the centre of its registers' arrivals at SS, and
+an early group gets BUFx4f buffers ahead of its clock input. The SRAM clock
+pins are taken off the register tree and joined to a trunk or tree buffer, so
+that the SRAMs are clocked about 60 ps before the registers that drive their
+inputs at FF. Their input hold of 50 ps is then met by the clock-to-output and
+wire of those registers, and the early clock is charged to the input setup
+paths, which have several hundred picoseconds to spare. Port registers are
+held near the tree's mean arrival.
+
+The tree is judged at the clock tree stage on global-route parasitics, with
+these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Reason
+   * - Registers from the mean arrival, each corner
+     - 50 ps (5% of the period)
+     - Port budgets count from the mean arrival, and the timing budget
+       carries no term for skew
+   * - Latest register at SS
+     - 400 ps
+     - 5% derate on both halves of the clock path costs at most 40 ps, which
+       the timing budget holds
+   * - SRAM lead at FF
+     - 45 to 75 ps
+     - Under 45 ps leaves the SRAMs' 50 ps input hold to clock-to-output;
+       over 75 ps takes more of the input setup paths than the plan gives
+   * - Clock edge at a register or macro, at TT
+     - 45 ps at the clock tree stage
+     - Sign-off's limit is 60 ps on extracted wires, and the first routed
+       run reached 83.7 ps there, so the stage keeps 15 ps of margin
+
+The insertion follows from the stages on the slowest path: four trunk
+buffers (about 175 ps at SS), two or three levels of the region's tree, the
+clock gate and two or three levels below it, each buffer about 25 ps at SS.
+That gives 330 to 400 ps, so the 400 ps limit leaves little room, and a gate
+that needs one more level than the others is the first to exceed it.
 
 Timing budget
 -------------

@@ -30,6 +30,9 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# State machines stay in their RTL encoding
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_state_encoding.tcl
+
 # Later stages, repaired at both corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -29,11 +29,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for 53% utilization, twice as wide as high, in whole rows
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {2.0 * $core_height}]
+# Core fixed at the five-lane RTL freeze: 53% of that netlist's cells and macros, 2:1, in whole rows.
+# The outline no longer follows the netlist, so report the utilization that it gives now.
+set core_width 245.70
+set core_height 122.85
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
