@@ -8,7 +8,8 @@ clocks. From the clock tree on, clocks are propagated, and after routing the
 figures come from the flow's own extraction. Every figure has the scan
 flip-flops, the clock gates, 5% derates (10% on the SRAMs) and the clock
 uncertainty in. Overflow is that of a global route. Area is the standard cells
-with taps, beside 8,661 um2 of macros, on a core of 31,390 um2. Figures that
+with taps, beside 8,661 um2 of macros, on a core of 31,390 um2 (six lanes, runs 1
+to 8) or 30,184 um2 (five lanes, from run 9). Figures that
 cross an SRAM rest on its typical-only view and are estimates.
 
 .. list-table::
@@ -111,7 +112,7 @@ cross an SRAM rest on its typical-only view and are estimates.
        OPEN, with rtl, routing, slack and clocks pending; 0 DRC markers
        outside the stock rules, LVS clean, IR drop 1.79%, 85.1 mW
        (`First routed run and sign-off <2026-12-24-first-signoff.rst>`_).
-       Picture ``route.png``
+       Picture ``layout.png``
    * - 8
      - d0732c7, 2026-12-24 06:40
      - clock tree
@@ -124,3 +125,42 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 1 um between stacked sample banks and the rebalanced clock tree
        (`Clock tree balance <2026-12-24-clock-balance.rst>`_). core_clk
        315.8 to 403.8 ps at SS. Stopped at detailed routing for memory
+   * - 9
+     - this record's commit, 2026-12-24 11:40
+     - clock tree
+     - +4.8
+     - 0
+     - +0.6
+     -
+     -
+     - 8,168
+     - Five lanes (52,391 cells at synthesis), the outline fixed at 250.02 x
+       125.01 um, stock tree with the rebalancing of 7820a88: core_clk
+       327.0 to 426.8 ps at SS, 4,432 hold buffers. Placement WNS +3.8 ps,
+       55.8% utilization after placement. Area at placement. Bench at five
+       lanes: 320 cycles a PRB, 0 lane stalls
+   * - 10
+     - this record's commit, 2026-12-24 14:00
+     - clock tree
+     - -127.9
+     -
+     - +4.2
+     -
+     -
+     -
+     - First own trunk, judged on global routes (`Clock trunk above the
+       gates <2026-12-24-clock-trunk.rst>`_). Setup misses start at
+       ``scan_en``
+   * - 11
+     - this record's commit, 2026-12-24 14:30
+     - detailed route (running)
+     - +2.8
+     - 0
+     - +14.2
+     - 0
+     -
+     -
+     - Trunk of four stages to eight taps, chains ordered by clock group,
+       hold margins of 12 and 15 ps. core_clk 333.8 to 399.1 ps at SS on
+       global routes, 44.3 ps edges at TT. Slack after repair on global
+       routes; 530 hold buffers there

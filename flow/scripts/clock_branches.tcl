@@ -162,7 +162,7 @@ proc delay_sink {name iterm master count} {
     set net [$iterm getNet]
     for {set index 0} {$index < $count} {incr index} {
         set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$index"]
-        set output_net [odb::dbNet_create $block "${name}_$index"]
+        set output_net [odb::dbNet_create $block "${name}_${index}_out"]
         $output_net setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output_net

@@ -1,5 +1,6 @@
 # Gordes-ULC clock tree
 
+set ::flow_typical 1
 source flow/scripts/load.tcl
 load_stage place.odb
 set_flow_dont_use
@@ -26,6 +27,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock tree: [llength $gates] clock gates upsized to ICGx4_ASAP7_75t_L"
+
+# Give a gate whose registers lie in several regions of the trunk a copy in each
+source flow/scripts/clock_trunk.tcl
+set gates [clone_gates $gates]
 
 # Move each clock gate to the centre of its flip-flops, so that it sits at the leaves of the tree
 set moved 0
@@ -68,23 +73,30 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 
-# Build the trees of core_clk and hclk from their pins on the north edge. The root is a BUFx16f
-# under the pin. The tree takes BUFx8 and BUFx12f in LVT, which drive the 50 um clusters with edges
-# under 60 ps and keep the tree out of the SLVT budget. The clock gates form the builder's macro
-# tree, clustered like flip-flops, so that their branches start close to them.
+# Build the core_clk trunk, then the trees below its taps, below every clock gate and of hclk. The
+# tree takes BUFx8 and BUFx12f in LVT, which drive the 40 um clusters with sharp edges and keep the
+# tree out of the SLVT budget. The clock gates form the builder's macro tree within each region.
+set tap_nets [build_trunk core_clk]
+detailed_placement
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach gate $gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
+    -clk_nets [join $tree_nets " "] \
+    -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 50 \
-    -macro_clustering_size 16 \
-    -macro_clustering_max_diameter 80 \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -macro_clustering_size 4 \
+    -macro_clustering_max_diameter 60 \
+    -no_obstruction_aware \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Buffer the clock wires longer than 80 um. A gate whose flip-flops lie far apart (u_scheduler's
-# record gate spans 140 um) otherwise ends in a leaf with a 120 ps edge at SS.
+# Buffer the clock wires longer than 80 um, which the trunk's nets stay under
 repair_clock_nets -max_wire_length 80
 estimate_parasitics -placement
 
@@ -273,16 +285,20 @@ if {[dict size $branches]} {
     }
 }
 
+# Order the scan chains by clock group
+source flow/scripts/scan_reorder.tcl
+
 # Time with propagated clocks, port budgets from the mean arrival of the tree
 set ::clock_tree_built 1
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/gordes_ulc.sdc"}]
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# Repair slew and capacitance, then setup at SS and hold at FF with 5 ps of margin for sign-off's extraction
+# Repair slew and capacitance, then setup at SS and hold at FF. The hold margin covers most of the
+# 15 ps by which run 7's extracted hold came out worse than the estimate before routing.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,6 +7,16 @@ proc note {line} {
     puts $summary $line
 }
 
+# Judge the tree on global routes, which the saved database does not keep
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -allow_congestion
+estimate_parasitics -global_routing
+note "Clock tree stage, judged on global routes"
+
 # Insertion delay and spread of the arrivals at the registers, per clock and corner
 foreach clock {core_clk hclk} {
     foreach scene {slow fast} {
@@ -66,16 +76,39 @@ foreach scene {slow fast} {
         $scene [dict size $port_pins] $worst $worst_name]
 }
 
-# Worst clock edge at a register or macro
-set worst 0.0
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_name [get_full_name $pin]
+# Worst clock edge at a register or macro, at each corner, and the pins over the stage's 45 ps target,
+# which keeps 15 ps of sign-off's 60 ps at TT for extraction
+foreach scene {slow typ fast} {
+    set worst 0.0
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        sta::redirect_string_begin
+        report_slews -scenes $scene $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+            error "cts_reports: no slew read for [get_full_name $pin] at $scene"
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_name [get_full_name $pin]
+        }
+        if {$slew > 45.0} {
+            incr over
+        }
+    }
+    note [format "Clock slew at registers and macros at %s: worst %.1f ps (%s), %d pins over 45 ps" \
+        $scene $worst $worst_name $over]
+}
+
+# Hold buffers that the stage added
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
     }
 }
-note [format "Clock slew at registers and macros: worst %.1f ps (%s)" $worst $worst_name]
+note "Hold buffers: $hold_buffers"
 
 # Setup at SS and hold at FF
 foreach {scene delay label} {slow max Setup fast min Hold} {

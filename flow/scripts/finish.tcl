@@ -4,6 +4,17 @@ source flow/scripts/load.tcl
 load_stage eco.odb
 set block [ord::get_db_block]
 
+# Rename a net that shares an instance's name. Sign-off reads the layout flat and cannot tell the two
+# apart. The clock stage names its new nets apart, so this finds only databases from older scripts.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "Finish: $renamed nets renamed apart from instances"
+
 # Fill every row, each gap with fillers of its neighbours' flavour. Only plain fillers go in after
 # routing, because the decap cells carry M1 shapes that can break spacing to the routed wires.
 set fillers {}

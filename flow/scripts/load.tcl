@@ -4,10 +4,18 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/libraries.tcl
 set_thread_count $::env(NUM_CORES)
 
-# Read both corners, the macros' typical views in each
-define_corners slow fast
+# Read both corners, the macros' typical views in each. The clock tree stage reads the typical corner
+# too, where sign-off judges the clock edges.
+if {[info exists ::flow_typical]} {
+    define_corners slow fast typ
+} else {
+    define_corners slow fast
+}
 foreach lib $flow_setting(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
+    if {[info exists ::flow_typical]} {
+        read_liberty -corner typ [string map {_SS_ _TT_} $lib]
+    }
 }
 foreach lib $flow_setting(FAST_LIB_FILES) {
     read_liberty -corner fast $lib

@@ -43,7 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
@@ -78,7 +78,7 @@ if {$antenna_violations > 0} {
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -output_maze $flow_dir/route_maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -verbose 1
 set markers [drt::detailed_route_num_drvs]
 set line "Detailed route: $markers DRC markers"
