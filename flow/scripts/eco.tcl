@@ -2,6 +2,7 @@
 
 source flow/scripts/load.tcl
 load_stage route.odb
+set_flow_dont_use
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
@@ -44,6 +45,12 @@ proc hold_paths {} {
     return $paths
 }
 
+proc note {line} {
+    global summary
+    puts $line
+    puts $summary $line
+}
+
 proc lib_cell {name} {
     return [lindex [get_lib_cells */$name] 0]
 }
@@ -55,10 +62,8 @@ proc hold_slack {pin_name} {
 # Measure before any change
 lassign [worst_slacks] setup_before hold_slow_before hold_fast_before
 set summary [open $reports/eco_summary.txt w]
-set line [format "Before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+note [format "Before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_before $hold_slow_before $hold_fast_before]
-puts $line
-puts $summary $line
 
 # Fix hold on the routed wires by threshold voltage alone. A cell of another flavour has the same
 # footprint and pins, so no wire changes. First slow each path's launch flip-flop and data cells
@@ -104,14 +109,169 @@ dict for {endpoint pins} [hold_paths] {
 }
 
 # Measure after the swaps
+lassign [worst_slacks] setup_swapped hold_slow_swapped hold_fast_swapped
+note [format "ECO: %d cells slowed, %d capture flip-flops made faster" $swapped $captures]
+note [format "After the swaps: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    $setup_swapped $hold_slow_swapped $hold_fast_swapped]
+
+# Keep the routing as it is when the swaps closed timing
+if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= 0.0} {
+    note "ECO: no buffer needed, routing unchanged"
+    close $summary
+    save_stage eco
+    exit
+}
+
+# Record every cell's master and place, to find what the repair changes
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair what remains with buffers and sizing. ECO_HOLD_MARGIN (ps) raises the hold target.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+if {$setup_swapped < 0.0} {
+    repair_timing -setup -setup_margin 2 -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Find new and resized cells, and lock the rest while the new ones are legalized
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        lappend changed $inst
+        incr added
+    } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+connect_supplies
+
+# Count moved cells as changed too
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]
+            && $inst ni $changed} {
+        lappend changed $inst
+        incr moved
+    }
+}
+note [format "ECO: %d cells added, %d resized, %d moved" $added \
+    [expr {[llength $changed] - $added - $moved}] $moved]
+
+# Take the wires off every net on a changed cell's pins
+set reroute {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] $net
+    }
+}
+set pin_nets [dict size $reroute]
+
+# Take them off every other net whose M1 or M2 wiring lies over a changed cell as well, because kept
+# M2 wires across a new buffer's pins left router markers that no iteration removed. Boxes are widened
+# by twice the M2 spacing, which reaches the pads of the pins' access vias, and binned by 2 um. Clock
+# leaves are included: their sinks' M2 jogs reach into the next sites.
+set reach [expr {2 * [[[ord::get_db_tech] findLayer M2] getSpacing]}]
+set bin 2000
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $reroute [$net getName]]} continue
+    set over 0
+    $path_itr begin $wire
+    while {!$over && [$path_itr getNextPath $path]} {
+        while {!$over && [$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ne "M1" && $layer ne "M2"} continue
+            set sx0 [$shape xMin]
+            set sy0 [$shape yMin]
+            set sx1 [$shape xMax]
+            set sy1 [$shape yMax]
+            for {set bx [expr {$sx0 / $bin}]} {!$over && $bx <= $sx1 / $bin} {incr bx} {
+                for {set by [expr {$sy0 / $bin}]} {!$over && $by <= $sy1 / $bin} {incr by} {
+                    if {![dict exists $boxes $bx,$by]} continue
+                    foreach box [dict get $boxes $bx,$by] {
+                        lassign $box x0 y0 x1 y1
+                        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                            set over 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$over} {
+        dict set reroute [$net getName] $net
+    }
+}
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+note [format "ECO: %d nets on changed pins and %d nets over changed cells routed again" \
+    $pin_nets [expr {[dict size $reroute] - $pin_nets}]]
+
+# Measure after the repair, with estimates on the new nets
 lassign [worst_slacks] setup_after hold_slow_after hold_fast_after
-set line [format "ECO: %d cells slowed, %d capture flip-flops made faster" $swapped $captures]
-puts $line
-puts $summary $line
-set line [format "After: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+note [format "After the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_after $hold_slow_after $hold_fast_after]
-puts $line
-puts $summary $line
+
+# Route the changed nets again
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+note "Detailed route after the ECO: [drt::detailed_route_num_drvs] DRC markers"
 close $summary
 
+# Save before extraction, which drops the router's patches
 save_stage eco
