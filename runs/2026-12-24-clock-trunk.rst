@@ -118,6 +118,10 @@ the gates would cut both those and the insertion. That was not tried.
 Not checked
 -----------
 
+Runs 9 to 11 were synthesized before commit 7605cf7 kept state machines in
+their RTL encoding, and their clock stage gave the trunk's new nets the names
+of their buffers, which commit c84b066 changed. Neither changes the tree.
+
 Run 11 has not been routed in detail at the time of this record. The hold
 buffers counted by name (instances named ``hold*``, 1,808) differ from the
 repair's own count (525), which was not explained.

@@ -5,41 +5,46 @@ Gordes-ULC is the uplink combiner and weight prefetch scheduler of a
 sums sample times weight over 32 antennas, with weights that can change at
 every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
-six MAC lanes, nine SRAM macros and about 57,000 cells.
+five MAC lanes, nine SRAM macros and about 52,000 cells.
 
-![Routed layout](runs/route.png)
+![Final layout of run 7](runs/layout.png)
 
-The picture shows the routed layers M2 to M7 of run 7 in
-[runs](runs/README.rst): sample banks in the west, weight banks in the
-north-east, the descriptor queue in the south-middle.
+The picture is the final database of run 7, the last run routed to GDS
+(six lanes, commit 7224ee6), drawn by `flow/scripts/final_image.py`: SRAMs,
+standard cells by unit and lane, the clock tree, and signal wires by layer.
+The five-lane design has not been routed to GDS yet.
 
-**Status.** The RTL is frozen at six lanes. The design is routed to GDS and
-has been through a complete `signoff run`, which gives **SIGNOFF OPEN**: 24
-checks pass, among them DRC, LVS, IR drop, equivalence, crossings, gate-level
-simulation and setup at every corner, and four miss, each listed in
-`signoff/pending`. It is **not signed off**. The misses: hold at FF on four
-scan links (-1.8 ps), clock edges at TT (83.7 ps against 60 ps on 23 pins),
-two M4 spacing markers where stacked SRAMs abut, and the register pairing of
-the RTL proof. The figures below are from run 7 (commit 7224ee6, with the
-clock stage of 886f863), as recorded in
-[the run record](runs/2026-12-24-first-signoff.rst) and `runs/signoff.csv`.
-Later commits change the floorplan (d0732c7) and the clock tree (7820a88) to
-cure the spacing markers and the own clock skew miss; those have reached the
-clock tree stage only.
+**Status.** The block is **not signed off**. The RTL was frozen again at five
+lanes when the specification's limit `bench_prb_cycles` moved to 320 cycles a
+PRB, and the outline was fixed at 250.02 x 125.01 um (31,255.0 um2). The
+five-lane design has been through placement, the new clock tree (an own
+trunk to eight region taps, run 11) and global routing. Run 7 (six lanes,
+commit 7224ee6) is the last complete `signoff run`, with **SIGNOFF OPEN**: 24
+checks passed and four pending (hold on four scan links at -1.8 ps, clock edges
+at TT, two M4 spacing markers between abutting SRAMs, and the register pairing
+of the `rtl` check). `make signoff` has not been run end to end from a clean
+checkout. The open rows are in `signoff/pending` and under Open items below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | setup slack +45.8 ps at SS, extracted, both modes | run 7, sign-off |
-| Hold | met at FF | -1.8 ps at FF on 4 scan links, +7.8 ps at SS, after the ECO (-10.3 ps before) | run 7, sign-off |
-| Accumulate paths per lane | met, no exception | worst +173.5 ps at SS and +533.2 ps at FF (lane 3) | run 7, `scripts/lane_slack.tcl` |
-| Sustained rate | 256 cycles a PRB | `prb_cycles` 256, 224 in the seven-lane variant | bench, `test=workload` |
-| Lane stalls | 0 | `lane_stall_cycles` 0 | bench, `test=workload` |
-| SLVT share | at most 32% of cells | 23.7% | run 7, `scripts/vt_share.tcl` |
-| IR drop | 3% per rail | 1.79% VDD, 1.67% VSS | run 7, sign-off (estimate: SRAM power is stated, not modelled) |
-| Outline | 2:1 at 53% starting utilization | die 254.88 x 127.44 um (32,481.9 um2), 52.94% at the floorplan, 58.7% final | run 7, sign-off and `scripts/clock_report.tcl` |
-| DRC, LVS | clean | 0 DRC markers outside the stock rules, LVS clean; 2 router markers | run 7, sign-off |
-| Clock tree | own limits: 50 ps of the mean, 400 ps | 258.4 to 391.4 ps at SS, 82.5 ps from the mean | run 7, `scripts/clock_report.tcl` |
-| Power | | 85.1 mW at TT on the workload | run 7, sign-off (estimate) |
+| Sustained rate | at most 320 cycles a PRB | see the bench figures in `runs/README.rst` | five lanes, `signoff run --only bench` |
+| Core clock | 1.0 GHz at SS | setup +2.8 ps at SS on global routes after repair | run 11 (five lanes), global route |
+| Hold | met at FF | +14.2 ps at FF on global routes, 530 hold buffers there | run 11, global route |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps, 45 ps edges at TT | 333.8 to 399.1 ps at SS (mean 360.3), SRAM leads 54.7 to 69.3 ps, edges 44.3 ps at TT | run 11, clock tree stage on global routes |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.91% at the floorplan | run 9, floorplan |
+| Global route | no overflow | 0 | run 11 |
+| Setup, extracted | 1.0 GHz at SS | +45.8 ps in both modes | run 7 (six lanes), sign-off |
+| Hold, extracted | met at FF | -1.8 ps on 4 scan links after the ECO | run 7 (six lanes), sign-off |
+| SLVT share | at most 32% of cells | 23.4% at the clock tree stage; 23.7% final in run 7 | run 11; run 7 |
+| IR drop | 3% per rail | 1.79% VDD, 1.67% VSS | run 7 (six lanes), sign-off |
+| DRC, LVS | clean | 0 DRC markers outside the stock rules, LVS clean; 2 router markers | run 7 (six lanes), sign-off |
+| Power | | 85.1 mW at TT on the workload | run 7 (six lanes), sign-off (estimate) |
+
+Run 7's figures are recorded in `runs/signoff.csv` and
+[its run record](runs/2026-12-24-first-signoff.rst); runs 9 to 11 are in
+[runs](runs/README.rst) and [the clock trunk record](runs/2026-12-24-clock-trunk.rst).
+Runs 9 to 11 used the scripts of commit c84b066, but were synthesized before
+the state encoding change of 7605cf7.
 
 ## Using it
 
@@ -54,8 +59,10 @@ only for `make model`.
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and chain stitching into `build/flow` |
 | `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database, fill and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC (see `doc/integration.rst`) |
-| `make lanes7` | Bench and synthesis of the seven-lane variant |
-| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run signoff/gordes_ulc.toml` and the project's own checks (hours) |
+| `make lanes6`, `make lanes7` | Bench of the six- and seven-lane variants (and synthesis of seven) |
+| `make check-lanes` | The synthesis report holds as many MAC lanes as the top level's default |
+| `tests/counter_wrap/counter_wrap.sh` | Unit bench of the event counters through bit 31 and saturation |
+| `make signoff` | Everything from a clean build folder to GDS and the views, then `signoff run signoff/gordes_ulc.toml --record` and the project's own checks (hours) |
 | `make own-checks` | Scan flush, clock report, SLVT share, lane slack, unclocked registers, floorplan rules, four-state reset simulation |
 | `make model` | The two Murphi protocol models |
 | `scripts/reset_xsim.sh` | Four-state reset simulation in Icarus |
@@ -77,28 +84,31 @@ only for `make model`.
 
 ## Open items
 
-- Sign-off: the rows of `signoff/pending`. Hold on scan links missed the
-  extracted parasitics by up to 15 ps. An ECO with hold buffers did not
-  converge in detailed routing (about 1,200 markers after three iterations);
-  the ECO by threshold voltage left four endpoints at -1.8 ps, whose cells
-  are RVT already. Clock edges at TT are over 60 ps on 23 leaf pins. The two M4
-  spacing markers need the floorplan gap of commit d0732c7, which has not been
-  routed. The `rtl` check paired only part of the registers of the final
-  netlist with the RTL; gate-level simulation and `equiv` pass, and the cause
-  has not been found. `make signoff` has not been run end to end from a clean
-  checkout; each of its stages has run through make on its own.
-- Own checks on run 7: clock skew 82.5 ps from the mean at SS against 50 ps,
-  and one SRAM lead of 75.7 ps against 75 ps. The rebalanced tree of commit
-  7820a88 meets both at the clock tree stage (run 8) but misses the 400 ps
-  insertion limit by 3.8 ps there, and has not been routed.
-- Detailed routing of the full design takes about two hours and 26 GB, so two
-  routing runs cannot go side by side on this machine.
-- Mutants: 29 of 30 and 19 of 20 caught. Two survivors have no test: bit 31
-  of a read-only counter (2^31 events), and the core's copy of the AHB reset
-  state stuck at 1, which only changes a write that an AHB reset cuts, whose
-  outcome the interface leaves open.
-- The lane count is 6, although five lanes come nearer the 50,000-cell
-  estimate (about 52,000 cells against 57,334), because five lanes cannot
-  reach the sustained 256 cycles a PRB. Seven lanes give 224 cycles a PRB and
-  63,660 cells, from synthesis only.
-- Flow stages rebuild on file dates (make), not content.
+- Sign-off: the block is not signed off. The rows of `signoff/pending` still
+  describe run 7 (six lanes), because no five-lane run has been extracted. A
+  clean `make signoff` has not been run end to end.
+- The five-lane run 11 (placement, the new clock tree, global routing) was in
+  detailed routing when these files were written. Its first detailed-route
+  iteration left 19,831 markers in 26 minutes at 8 threads and 22.4 GB (run 7:
+  21,403). Run 7's first-iteration markers were never written to a report,
+  so where they lay could not be read; by its fifth iteration 5 were left (2
+  at the abutting sample banks, 2 against a VSS rail, 1 short). The routing
+  stage now writes a marker report after every iteration.
+- The clock tree meets its own limits on global routes, but with under 1 ps
+  of room on the 400 ps insertion limit, and 306 delay buffers hold the free
+  registers of each region back to the gated ones.
+- Synthesis now keeps state machines in their RTL encoding
+  (`flow/scripts/synth_state_encoding.tcl`), which brings the `rtl` check to
+  0 differing registers on a five-lane placed database. Runs 9 to 11 were
+  synthesized before that change.
+- The ECO stage can now add hold buffers and reroutes every net whose wires
+  lie under or beside a new cell ([record](runs/2026-12-24-eco-buffers.rst)).
+  It has not been run to a routed result.
+- Mutants: 29 of 30 and 20 of 20 caught at five lanes. The survivor is bit 31
+  of the read-only event counters; the unit bench `tests/counter_wrap` reaches
+  it through a simulator deposit, but the mutants check runs only the
+  top-level bench. A core reset while an AHB bridge request is pending is not
+  reached by any run.
+- Six lanes give 57,307 cells and 256 cycles a PRB, seven 63,660 cells and
+  224 cycles a PRB; both are simulated (`make lanes6`, `make lanes7`), only
+  five are implemented.
