@@ -13,26 +13,31 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.spef
 
 # Clock tree, SRAM clock branches, and timing repair at both corners
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/scripts/cts.tcl flow/scripts/cts_reports.tcl \
-		flow/scripts/clock_arrival.tcl $(STAGE)
+$(call stamp,cts): flow/scripts/cts.tcl flow/scripts/cts_reports.tcl flow/scripts/clock_arrival.tcl \
+	flow/scripts/clock_branches.tcl flow/scripts/clock_trunk.tcl flow/scripts/scan_reorder.tcl $(STAGE_INPUTS)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(call stamp,cts) $(STAGE)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
 
 # Global and detailed routing, then timing with extracted parasitics
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl $(STAGE)
+$(call stamp,route): flow/scripts/route.tcl $(STAGE_INPUTS)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(call stamp,route) $(STAGE)
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
-$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/scripts/extracted_timing.tcl
+$(call stamp,extracted_timing): flow/scripts/extracted_timing.tcl $(STAGE_INPUTS)
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(call stamp,extracted_timing) $(STAGE)
 	TIMING_STAGE=route $(OPENROAD) flow/scripts/extracted_timing.tcl 2>&1 | tee $(FLOW_DIR)/route_timing.log
 
 # Timing ECO on the extracted routes, a copy of the routed database when nothing fails
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef flow/scripts/eco.tcl $(STAGE)
+$(call stamp,eco): flow/scripts/eco.tcl $(STAGE_INPUTS)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef $(call stamp,eco) $(STAGE)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 
 # Fill, final database, DEF, netlists and GDS, then timing of the final database
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/scripts/finish.tcl $(STAGE)
+$(call stamp,finish): flow/scripts/finish.tcl $(STAGE_INPUTS)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(call stamp,finish) $(STAGE)
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
 
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/scripts/extracted_timing.tcl
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb $(call stamp,extracted_timing) $(STAGE)
 	TIMING_STAGE=final $(OPENROAD) flow/scripts/extracted_timing.tcl 2>&1 | tee $(FLOW_DIR)/final_timing.log
 
 # The project's own checks on the final layout, every one run whatever the others give
@@ -47,13 +52,20 @@ own-checks: $(FLOW_DIR)/final.spef
 	scripts/reset_xsim.sh || status=1; \
 	exit $$status
 
-# Everything from a clean build folder to GDS and the hand-off views, then the sign-off command and
-# the own checks
+# Everything from a clean build folder to GDS and the hand-off views, then the sign-off command, whose
+# figures go to the run table, and the own checks whatever its verdict. The sign-off line names no
+# $(MAKE), so that make -n prints it rather than runs it.
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) finish
 	$(MAKE) views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) own-checks
+	test ! -e $(FLOW_DIR)/signoff.failed
+
+# Picture of the final layout for the README
+IMAGE_CAPTION ?= final database
+.PHONY: layout-image
+layout-image: $(FLOW_DIR)/final.odb
+	$(OPENROAD) flow/scripts/final_image.tcl 2>&1 | tee $(FLOW_DIR)/final_image.log
+	$(PYTHON_EXE) flow/scripts/final_image.py $(FLOW_DIR)/final_image.txt runs/layout.png "$(IMAGE_CAPTION)"

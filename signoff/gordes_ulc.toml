@@ -96,18 +96,19 @@ from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "asynchronous reset ports, each into its two-flop reset synchronizer, which stays off the chains"
 
-# Outline fixed at RTL freeze: 53% of the frozen netlist's cells and macros, 2:1
+# Outline fixed at the five-lane RTL freeze: 53% of that netlist's cells and macros, 2:1
 [[goal]]
 figure = "die_width_um"
-min = 254.87
-max = 254.89
+min = 250.01
+max = 250.03
 
 [[goal]]
 figure = "die_height_um"
-min = 127.43
-max = 127.45
+min = 125.00
+max = 125.02
 
 [[goal]]
 figure = "die_area_um2"
-min = 32481
-max = 32483
+min = 31254
+max = 31256
+
