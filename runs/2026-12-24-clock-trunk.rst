@@ -122,6 +122,7 @@ Runs 9 to 11 were synthesized before commit 7605cf7 kept state machines in
 their RTL encoding, and their clock stage gave the trunk's new nets the names
 of their buffers, which commit c84b066 changed. Neither changes the tree.
 
-Run 11 has not been routed in detail at the time of this record. The hold
+Run 11 was stopped in its third detailed-route iteration (19,831 and 3,438
+markers after the first two), so its tree was never extracted. The hold
 buffers counted by name (instances named ``hold*``, 1,808) differ from the
 repair's own count (525), which was not explained.

@@ -153,7 +153,7 @@ cross an SRAM rest on its typical-only view and are estimates.
        ``scan_en``
    * - 11
      - this record's commit, 2026-12-24 14:30
-     - detailed route (running)
+     - detailed route, stopped
      - +2.8
      - 0
      - +14.2
@@ -163,4 +163,6 @@ cross an SRAM rest on its typical-only view and are estimates.
      - Trunk of four stages to eight taps, chains ordered by clock group,
        hold margins of 12 and 15 ps. core_clk 333.8 to 399.1 ps at SS on
        global routes, 44.3 ps edges at TT. Slack after repair on global
-       routes; 530 hold buffers there
+       routes; 530 hold buffers there. Detailed route: 19,831 markers after
+       the first iteration (26 min, 22.4 GB), 3,438 after the second (36
+       min, 24.0 GB); stopped in the third when the session ended

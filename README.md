@@ -87,13 +87,14 @@ only for `make model`.
 - Sign-off: the block is not signed off. The rows of `signoff/pending` still
   describe run 7 (six lanes), because no five-lane run has been extracted. A
   clean `make signoff` has not been run end to end.
-- The five-lane run 11 (placement, the new clock tree, global routing) was in
-  detailed routing when these files were written. Its first detailed-route
-  iteration left 19,831 markers in 26 minutes at 8 threads and 22.4 GB (run 7:
-  21,403). Run 7's first-iteration markers were never written to a report,
-  so where they lay could not be read; by its fifth iteration 5 were left (2
-  at the abutting sample banks, 2 against a VSS rail, 1 short). The routing
-  stage now writes a marker report after every iteration.
+- The five-lane run 11 (placement, the new clock tree, global routing) was
+  stopped in its third detailed-route iteration, when this session ended. Its
+  iterations left 19,831 markers (26 minutes at 8 threads, 22.4 GB peak) and
+  3,438 (36 minutes, 24.0 GB peak); run 7's first iteration left 21,403. Run
+  7's first-iteration markers were never written to a report, so where they
+  lay could not be read; by its fifth iteration 5 were left (2 at the abutting
+  sample banks, 2 against a VSS rail, 1 short). The routing stage now writes a
+  marker report after every iteration.
 - The clock tree meets its own limits on global routes, but with under 1 ps
   of room on the 400 ps insertion limit, and 306 delay buffers hold the free
   registers of each region back to the gated ones.
