@@ -1,12 +1,12 @@
 Gordes-ULC integration
 ======================
 
-Gordes-ULC is delivered as the flat ASAP7 hard macro ``gordes_ulc``, built
-with six MAC lanes (``LANES`` = 6) for 256 cycles a PRB at 1.0 GHz on
-``core_clk``. You place it as a block with its own clock trees and its own
-power grid up to M7. Its signal pins are on the south and north edges, and
-its supply pins are M7 straps that your M8 grid lands on. What the ports and
-registers do is given in the interface document.
+Gordes-ULC is delivered as the flat ASAP7 hard macro ``gordes_ulc``, with the
+lane count (``LANES``) that the specification gives. You place it as a block
+with its own clock trees and its own power grid up to M7. Its signal pins are
+on the south and north edges, and its supply pins are M7 straps that your M8
+grid lands on. What the ports and registers do is given in the interface
+document. Figures below name the run that gave them.
 
 Views
 -----
@@ -24,38 +24,42 @@ builds the database through ``make finish`` first where that is out of date.
    * - ``gordes_ulc.gds``
      - Layout, as streamed by the finishing stage
    * - ``gordes_ulc.lef``
-     - Abstract with the outline, the signal pins on M5, the VDD and VSS
-       pins on M7, and obstructions on M1 to M7 over the area that the
-       block's cells and wires occupy
+     - Abstract with the outline, every pin with its layer and shapes, and
+       obstructions on M1 to M7 over the whole die, opened only around the
+       pins
    * - ``gordes_ulc_slow.lib``
      - Timing model at SS (0.63 V, 100 C), library ``gordes_ulc_slow``
    * - ``gordes_ulc_fast.lib``
      - Timing model at FF (0.77 V, 0 C), library ``gordes_ulc_fast``
    * - ``gordes_ulc.v``
-     - Flat netlist without tap and filler cells and without supply
+     - Flat netlist without tap, filler and decap cells and without supply
        connections, for simulation and timing
    * - ``gordes_ulc_pg.v``
-     - Flat netlist with every cell and its VDD and VSS connections, for LVS
+     - Flat netlist with every cell, physical cells included, and its VDD
+       and VSS connections, for LVS
    * - ``gordes_ulc_slow.spef``, ``gordes_ulc_fast.spef``
      - Extracted parasitics for each corner
-   * - ``gordes_ulc.sdc``
-     - Functional constraints of the block as read for the SS model, with
-       every port budget (times in ps, capacitances in fF)
+   * - ``gordes_ulc_func.sdc``, ``gordes_ulc_shift.sdc``
+     - Constraints of the functional and the scan shift mode as sign-off
+       reads them, written flat (times in ps, capacitances in fF)
    * - ``gordes_ulc_pins.txt``
      - Each signal pin with its direction, edge, layer and centre
    * - ``gordes_ulc_scan_chains.txt``
      - Each scan chain with its clock, length, inversion and flip-flop order
 
-Each corner is written in an OpenROAD session of its own, with only that
-corner's libraries and that corner's extraction loaded, because a session
-with both corners gives the fast model the slow clock-to-output. The ASAP7
-platform has one set of extraction rules, so both SPEF files come from the
-same rules. The views are written from ``constraints/views.sdc``, which is
-the functional mode's SDC without the driving cell on the inputs, so the
-arcs start at an ideal edge on each pin and your own drivers' delays apply.
-The port delays in ``gordes_ulc.sdc`` name registers inside the block as
-reference pins, so that file is read together with the block's netlist, for
-example to time the block alone from its netlist and SPEF.
+The abstract, the models, the netlists, the SPEF, the constraints and the pin
+list name the script that generated them in their first line. The mode
+constraints name registers inside the block as reference pins of the port
+budgets, so they are read together with the block's netlist, for example to
+time the block alone from its netlist and SPEF. The ASAP7 platform has one
+set of extraction rules, so both SPEF files come from the same rules.
+
+The abstract and the two models are also kept in the repository, in
+``handoff/``, for integration without a build. ``make handoff`` copies them
+there from the views. Sign-off compares each with the one that its own run
+builds (the ``rebuilt`` check), so a sign-off run fails while the copies
+differ from the views of its database. Netlists, GDS and SPEF are never kept
+in the repository.
 
 The nine SRAM and register file macros (``fakeram_256x64``,
 ``fakeram_256x128`` and ``fakeregfile_64x64``) are empty cells in the GDS,
@@ -63,19 +67,36 @@ because the PDK has no layout for them. Your GDS merge must accept them (in
 ORFS, ``GDS_ALLOW_EMPTY = fake.*``). To simulate the netlist you need the
 project's models of these macros in ``sim/`` and the ASAP7 cell models.
 
-Outline and pins
-----------------
+Abstract
+--------
 
 The outline is the LEF's ``SIZE``. The core is a 2:1 rectangle sized for 53%
 utilization, and the die adds four rows (1.08 um) above and below the core
-and 2.16 um at each side. The die is 254.88 x 127.44 um (32,481.9 um2), and
-the core 250.56 x 125.28 um.
+and 2.16 um at each side. In run 7 the die is 254.88 x 127.44 um
+(32,481.9 um2), and the core 250.56 x 125.28 um. The models state the die's
+area as the cell's area.
 
-Every signal pin is on M5, 0.024 um wide and 0.168 um deep from the die
-edge, centred on an M5 track (0.048 um pitch). The west and east edges carry
-no pins. The south edge follows the bus order of the FFT and fronthaul
-blocks, LSB first. Both orders are generated from the top-level ports by
-``flow/scripts/gen_pin_order.py`` into ``flow/pin_order.tcl``.
+M1 to M7 are obstructed over the whole die, including the 2.16 um strips at
+the sides and the rows above and below the core, where the block's straps
+and pins end. The obstruction is opened only around each pin shape, by 0.072 um on every side, which is the
+spacing that a router keeps from a wide obstruction on M5 and M7. The
+openings reach the die edge, so you reach each signal pin on its own M5
+track from outside the block. ``make views`` stops if a wire of another net
+lies in an opening, where the abstract would show free space. M8 and M9 are
+free for your grid and your routes over the block.
+
+Every signal pin is on M5, 0.024 um wide and 0.168 um deep from the die edge,
+centred on an M5 track of the block (0.048 um pitch, 0.012 um offset, as the
+platform's tracks). Place the block at an x that is a multiple of 0.048 um,
+so that its pins lie on your M5 tracks.
+
+Pin order
+---------
+
+The floorplan places the pins in the order of ``flow/pin_order.tcl``, which
+``flow/scripts/gen_pin_order.py`` generates from the bus order that it holds
+and the top level's ports. The south edge follows the bus order of the FFT
+and fronthaul blocks, LSB first. The west and east edges carry no pins.
 ``gordes_ulc_pins.txt`` gives the position of every pin.
 
 The 297 south pins are spread evenly over the core's width, west to east:
@@ -195,10 +216,6 @@ to the block's clock pin earlier than to your own registers by the block's
 insertion delay, so that both are clocked together. The models then show any
 remaining difference as slack at the ports.
 
-The models carry no derate and no clock uncertainty, so your own apply to
-them. The block was closed with 5% derate on cells and nets (10% on the
-typical-only SRAM views) and the uncertainties above.
-
 Port timing
 -----------
 
@@ -246,6 +263,187 @@ arrival.
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
 4 fF on every output. The models give the real pin capacitances and output
 tables, so a different driver or load shows in your timing.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` from the final database, in
+an OpenROAD session of its own with only that corner's libraries and SPEF
+loaded, because a session with both corners gives the fast model the slow
+clock-to-output. The models are written from ``constraints/views.sdc``,
+which is the functional mode without the driving cell on the inputs and
+without the load on the outputs, because the tool counts both into every
+arc. It leaves ``scan_en`` free, so that ``scan_en`` gets its arcs. Every arc
+starts at an ideal edge on the pin, so your own drivers and loads apply. The
+models carry no derate and no clock uncertainty. The block was closed with
+5% derate on cells and nets (10% on the typical-only SRAM views) and the
+uncertainties above.
+
+``make views-compare`` times the block with each corner's SPEF, with every
+compared port at an ideal edge of its clock, and prints the models' arcs
+beside the block's own timing. Run 7 gave these figures, in ps and with 4 fF
+on the outputs:
+
+.. list-table::
+   :header-rows: 2
+   :widths: 20 24 9 9 10 9 9 10
+
+   * - Port
+     - Arc
+     - SS
+     -
+     -
+     - FF
+     -
+     -
+   * -
+     -
+     - Model
+     - Block
+     - Block, 5% derate
+     - Model
+     - Block
+     - Block, 5% derate
+   * - ``s_sample_tdata[0]``
+     - Setup to ``core_clk``
+     - -125.0
+     - -125.0
+     - -105.2
+     - -102.6
+     - -102.6
+     - -91.2
+   * - ``s_sample_tdata[0]``
+     - Hold to ``core_clk``
+     - 173.4
+     - 173.4
+     - 193.3
+     - 129.5
+     - 129.5
+     - 141.6
+   * - ``s_desc_tvalid``
+     - Setup to ``core_clk``
+     - -110.8
+     - -110.8
+     - -90.2
+     - -76.2
+     - -76.2
+     - -63.8
+   * - ``s_desc_tvalid``
+     - Hold to ``core_clk``
+     - 168.5
+     - 168.5
+     - 189.1
+     - 101.0
+     - 101.0
+     - 113.8
+   * - ``hwdata[0]``
+     - Setup to ``hclk``
+     - 33.2
+     - 33.2
+     - 38.8
+     - 9.2
+     - 9.2
+     - 12.5
+   * - ``hwdata[0]``
+     - Hold to ``hclk``
+     - -3.3
+     - -3.3
+     - 2.5
+     - 8.8
+     - 8.8
+     - 12.2
+   * - ``m_layer_tdata[0]``
+     - Clock to output, late
+     - 451.7
+     - 440.6
+     - 462.6
+     - 265.6
+     - 260.6
+     - 273.6
+   * - ``m_layer_tdata[0]``
+     - Clock to output, early
+     - 447.7
+     - 411.6
+     - 391.0
+     - 265.1
+     - 246.2
+     - 233.9
+   * - ``s_sample_tready``
+     - Clock to output, late
+     - 547.0
+     - 535.3
+     - 562.1
+     - 321.0
+     - 315.6
+     - 331.4
+   * - ``s_sample_tready``
+     - Clock to output, early
+     - 535.9
+     - 504.1
+     - 478.9
+     - 317.8
+     - 300.3
+     - 285.3
+   * - ``hrdata[0]``
+     - Clock to output, late
+     - 186.9
+     - 175.9
+     - 184.7
+     - 101.9
+     - 96.9
+     - 101.8
+   * - ``hrdata[0]``
+     - Clock to output, early
+     - 184.7
+     - 163.9
+     - 155.7
+     - 101.7
+     - 91.3
+     - 86.7
+   * - ``core_clk``
+     - Insertion, early
+     - 157.4
+     - 157.4
+     - 149.6
+     - 102.2
+     - 102.2
+     - 97.1
+   * - ``core_clk``
+     - Insertion, late
+     - 370.4
+     - 370.4
+     - 388.9
+     - 228.3
+     - 228.3
+     - 239.8
+   * - ``hclk``
+     - Insertion, early
+     - 48.4
+     - 48.4
+     - 46.0
+     - 31.7
+     - 31.7
+     - 30.1
+   * - ``hclk``
+     - Insertion, late
+     - 60.8
+     - 60.8
+     - 63.8
+     - 39.5
+     - 39.5
+     - 41.5
+
+Setup, hold and clock insertion in the models equal the block's own timing
+without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
+(SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
+for your setup. It serves early paths too, though, and the block's earliest
+arrival comes sooner: over every output of run 7 it lay up to 45.5 ps (SS)
+and 25.6 ps (FF) before the model's arc, at ``scan_out[1]``. Against the
+block's own timing with its derate, the input hold of the ports above grows
+by up to 20.6 ps (SS) and 12.8 ps (FF), and the early clock-to-output falls
+by up to 57.0 ps and 32.5 ps. Keep these margins on hold at the block's
+ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
+from its pins, or time those paths flat from the block's netlist and SPEF.
 
 Resets
 ------
@@ -313,6 +511,7 @@ not on the chains. The scan flip-flops shift through their inverting
 output, so a chain can invert. ``gordes_ulc_scan_chains.txt`` gives each
 chain's length, whether it inverts, and its flip-flops in shift order.
 
-The models are written in functional mode with ``scan_en`` at 0, so
-``scan_en`` has no arcs in them. ``scan_in`` and ``scan_out`` keep their
-arcs, so the same models serve your shift mode at your shift clocks.
+The models are written in functional mode with ``scan_en`` left free, so
+``scan_en``, ``scan_in`` and ``scan_out`` keep their arcs and the same models
+serve your shift mode at your shift clocks. Hold ``scan_en`` at 0 by case
+analysis in your functional mode.
