@@ -313,6 +313,21 @@ upstream blocks are not reset with it, so each input then drops beats up to
 and including its next TLAST, for each antenna group on the sample stream.
 While the core is in reset, every AHB access gets an ERROR response.
 
+A core reset can also cut an access that is waiting in the bridge for the
+core. The core serves a register access at the third rising edge of
+``core_clk`` after the bridge request, and a core reset ends the acknowledge
+at the first ``core_clk`` edge after ``core_rst_n`` falls. The access ends
+with OKAY if an ``hclk`` edge samples the acknowledge, which is certain when
+``core_rst_n`` falls one ``hclk`` cycle or more after the access was served.
+A read answered OKAY returns the register's value from before the reset.
+Otherwise the access gets an ERROR response, and ``hreadyout`` is high again
+by the fifth rising edge of ``hclk`` after ``core_rst_n`` falls. A write that
+gets ERROR may still have been performed, but the core reset clears every
+register that a write can change, so after the core leaves reset every
+register reads its reset value whatever the response was. No AHB reset is
+needed to recover: once the slave has seen the core leave reset, the next
+access is served normally.
+
 An AHB reset alone resets the slave and the hclk half of the bridge.
 ``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low. The core
 completes any bridge access in flight and ignores the bridge until the hclk

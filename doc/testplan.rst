@@ -137,8 +137,18 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        subcarrier 5 of a group's PRB and after beat 3 of a layer packet,
        while both sources carry on. An AHB read during each reset must get
        ERROR. The registers read their reset values, the sets are resent and
-       the PRBs ahead of the sample stream must be sent
-     - R3, R4, reset rules
+       the PRBs ahead of the sample stream must be sent. Then seven writes
+       and seven reads of FIRST_PRB are cut by a core reset: in the first
+       data cycle, between the bridge request and the next ``core_clk``
+       edge, half a core cycle before and after the core serves the request
+       (at two ``hclk`` phases), half an ``hclk`` cycle after the first
+       ``hclk`` edge that follows, and in the address phase of an access that
+       starts as a write ends. Each response must be OKAY or ERROR as the
+       interface document gives it and end by the fifth ``hclk`` edge after
+       the reset, and a read answered OKAY must return the value from before
+       the reset. FIRST_PRB and CTRL must then read 0, and a write after the
+       reset must read back
+     - R3, R4, reset rules, bridge hand-over
    * - ahb_reset
      - ``hresetn`` alone at its minimum length during register writes in
        mid-traffic, then a read and a write whose address phase is in the
@@ -267,6 +277,19 @@ in by hand. The copies were built and run outside the repository.
    * - Core copy of the AHB reset state tied to 1
      - ahb_reset, resets
      - FIRST_PRB reads 15a, expected 0a5
+   * - Slave answers OKAY when a core reset ends a pending request
+     - core_reset
+     - OKAY response, expected ERROR
+   * - Bridge acknowledge not cleared by the core reset
+     - core_reset
+     - place 3: OKAY response, expected ERROR
+   * - Bridge read data loaded during the core reset
+     - core_reset
+     - read returned 000, expected 071 from before the reset
+   * - Slave waiting for the previous acknowledge blind to the core reset
+     - core_reset
+     - hreadyout high at hclk edge 6 after core_rst_n fell, expected by
+       edge 5
    * - Counter read bit 31 forced to 0
      - ``tests/counter_wrap``
      - counter_wrap fails on the read after the carry into bit 31
@@ -282,8 +305,6 @@ What is not covered
   the sign-off command runs the top-level bench only, so the mutant of bit 31
   still survives there. A clear in the same cycle as an increment is not
   aimed at.
-* A core reset while a bridge request is pending (``rtl/ulc_ahb_slave.v``,
-  the pending-request branch) is not reached.
 * Reserved register bits are not checked, because the interface document
   does not give their read value.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this

@@ -1326,6 +1326,7 @@ module gordes_ulc_tb;
     bit [31:0] seq_wdata [0:15];
     bit [31:0] seq_rdata [0:15];
     bit        seq_error [0:15];
+    real       cut_phase;
 
     // Tasks that the runs call many times are methods of a class, so that the simulator builds each once.
     class Steps;
@@ -2175,8 +2176,140 @@ module gordes_ulc_tb;
             return front % 91;
         endfunction
 
+        // The core takes a request at the third core_clk edge after the request edge, and its acknowledge lasts
+        // from there to the first core_clk edge of the reset. The access gets OKAY when an hclk edge falls within
+        // the acknowledge, and ERROR otherwise.
+        static function bit core_cut_okay(input real request_ns, input real taken_ns, input real reset_ns);
+            real ack_end_ns;
+            real ack_sample_ns;
+            if (reset_ns < taken_ns) begin
+                return 0;
+            end
+            ack_end_ns = taken_ns + $ceil((reset_ns - taken_ns) / core_period) * core_period;
+            ack_sample_ns = request_ns + $ceil((taken_ns - request_ns) / hclk_period) * hclk_period;
+            return ack_sample_ns < ack_end_ns;
+        endfunction
+
+        // Read or write of FIRST_PRB from an idle bridge, with core_rst_n falling halfway through the first data
+        // cycle (place 0), between the request edge and the next core_clk edge (1), half a core cycle before (2) or
+        // after (3) the core takes the request, or half an hclk cycle after the first hclk edge that follows (4).
+        // Place 5 starts the access at the edge that ends a write, while the bridge is still closing that write's
+        // handshake, and cuts it halfway through its address phase. With new_phase the start edge has another
+        // phase to core_clk than the last cut's, so that place 3 meets both outcomes.
+        static task core_cut(input bit write, input int place, input bit new_phase, input bit [31:0] prior,
+                             input bit [31:0] value, input bit [31:0] after);
+            bit [31:0] d;
+            bit e;
+            bit a;
+            bit done;
+            bit okay;
+            real phase;
+            real apart;
+            real start_ns;
+            real request_ns;
+            real taken_ns;
+            real reset_ns;
+            real end_ns;
+            real first_edge_ns;
+            int edges;
+            int n;
+            string what;
+            string expected;
+            string seen;
+            if (write) begin
+                what = $sformatf("write of FIRST_PRB cut by a core reset at place %0d", place);
+            end else begin
+                what = $sformatf("read of FIRST_PRB cut by a core reset at place %0d", place);
+            end
+            if (place != 5) begin
+                reg_write(FIRST_PRB, prior);
+                repeat (3) @(posedge hclk);
+            end
+
+            // pick the start edge
+            n = 0;
+            do begin
+                @(posedge hclk);
+                phase = now_ns() - last_core_edge_ns;
+                apart = (phase > cut_phase) ? phase - cut_phase : cut_phase - phase;
+                if (core_period - apart < apart) begin
+                    apart = core_period - apart;
+                end
+                n = n + 1;
+            end while (new_phase && apart < 0.25 * core_period && n < 8);
+            cut_phase = phase;
+            if (place == 5) begin
+                ahb_transfer(1, FIRST_PRB, prior, 3'b010, 0, d, e, a);
+                if (e || a) begin
+                    fail($sformatf("%s: write before the cut got ERROR %b aborted %b", what, e, a));
+                end
+            end
+
+            // place the reset
+            start_ns = now_ns();
+            request_ns = start_ns + 2.0 * hclk_period;
+            taken_ns = last_core_edge_ns + ($floor((request_ns - last_core_edge_ns) / core_period) + 3.0) * core_period;
+            case (place)
+                0: reset_ns = start_ns + 1.5 * hclk_period;
+                1: reset_ns = (request_ns + taken_ns - 2.0 * core_period) / 2.0;
+                2: reset_ns = taken_ns - 0.5 * core_period;
+                3: reset_ns = taken_ns + 0.5 * core_period;
+                5: reset_ns = start_ns + 0.5 * hclk_period;
+                default: reset_ns = request_ns + ($ceil((taken_ns - request_ns) / hclk_period) + 0.5) * hclk_period;
+            endcase
+            okay = core_cut_okay(request_ns, taken_ns, reset_ns);
+            expected = okay ? "OKAY" : "ERROR";
+
+            // run the access and cut it
+            done = 0;
+            fork
+                begin
+                    ahb_transfer(write, FIRST_PRB, value, 3'b010, 0, d, e, a);
+                    end_ns = now_ns();
+                    done = 1;
+                end
+            join_none
+            #(reset_ns - now_ns());
+            progress($sformatf("%s, %0.2f ns after the request edge and %0.2f ns from the edge where the core takes it, %s expected",
+                               what, reset_ns - request_ns, reset_ns - taken_ns, expected));
+            fork
+                core_reset_pulse();
+            join_none
+            wait (done);
+
+            // check the response
+            first_edge_ns = start_ns + $ceil((reset_ns - start_ns) / hclk_period) * hclk_period;
+            edges = int'((end_ns - first_edge_ns) / hclk_period) + 1;
+            seen = e ? "ERROR" : "OKAY";
+            progress($sformatf("%s: %s, hreadyout high at hclk edge %0d after the reset", what, seen, edges));
+            if (a) begin
+                fail($sformatf("%s: aborted", what));
+            end else if (e == okay) begin
+                fail($sformatf("%s: %s response, expected %s", what, seen, expected));
+            end else if (okay && !write && d[8:0] != prior[8:0]) begin
+                fail($sformatf("%s: read returned %h, expected %h from before the reset", what, d[8:0], prior[8:0]));
+            end
+            if (edges > 5) begin
+                fail($sformatf("%s: hreadyout high at hclk edge %0d after core_rst_n fell, expected by edge 5", what,
+                               edges));
+            end
+            if (ahb_request_ns < request_ns - 0.01 || ahb_request_ns > request_ns + 0.01) begin
+                fail($sformatf("%s: first data cycle ended at %0.2f ns, expected %0.2f ns", what, ahb_request_ns,
+                               request_ns));
+            end
+
+            // registers at reset value, then a write and read-back
+            wait (core_rst_n);
+            wait_bridge(what);
+            reg_check(FIRST_PRB, 0, 32'h1ff, {what, ": FIRST_PRB after the reset"});
+            reg_check(CTRL, 0, 32'h7, {what, ": CTRL after the reset"});
+            reg_write(FIRST_PRB, after);
+            reg_check(FIRST_PRB, after, 32'h1ff, {what, ": FIRST_PRB written after the reset"});
+        endtask
+
         static task test_core_reset();
             int n;
+            int places [0:6];
             start_core(0);
             load_sets(32'h0000000f);
             sink_mode = SINK_RANDOM;
@@ -2241,6 +2374,15 @@ module gordes_ulc_tb;
             recover(0, 2, 40, 32'h00000001, 4, "after reset in a layer packet");
             check_error_flags(error_word(), 32'hd, "after reset in a layer packet");
             reg_check(PRB_COUNT, prbs_epoch, 32'hffffffff, "PRB_COUNT after reset in a layer packet");
+
+            // core reset with a bridge access pending
+            wait_fft_idle(prb_limit(2000, 5), "before the bridge cuts");
+            places = '{0, 1, 2, 3, 3, 4, 5};
+            for (int k = 0; k < 2; k++) begin
+                for (int i = 0; i < 7; i++) begin
+                    core_cut(k == 0, places[i], i == 4, 32'h040 + 16 * i + k, 32'h1c0 - 8 * i - k, 32'h100 + 3 * i + k);
+                end
+            end
             if (reset_beats != core_resets) begin
                 fail($sformatf("%0d reset beats after %0d core resets", reset_beats, core_resets));
             end
@@ -3111,6 +3253,7 @@ module gordes_ulc_tb;
         ahb_sample_ns = -1.0;
         ahb_reset_fall_ns = -1.0;
         last_core_edge_ns = 0.0;
+        cut_phase = -1.0;
         for (int g = 0; g < group_count; g++) begin
             grp_next[g] = 0;
             grp_beat[g] = -1;
@@ -3201,7 +3344,7 @@ module gordes_ulc_tb;
                 watchdog_prbs = 71;
             end
             "core_reset": begin
-                watchdog_fixed = 6000;
+                watchdog_fixed = 8000;
                 watchdog_prbs = 100;
             end
             "ahb_reset": begin
