@@ -19,7 +19,7 @@ read_sdc $flow_sdc
 proc worst_slacks {} {
     set result {}
     foreach {scene delay} {slow max slow min fast min} {
-        set worst 0.0
+        set worst 1e30
         foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
             set worst [expr {min($worst, [get_property $path_end slack])}]
         }
@@ -31,10 +31,11 @@ proc worst_slacks {} {
 # Pins of every path that misses hold at either corner, as names. Path ends are read out at once,
 # because a later timing update invalidates them.
 proc hold_paths {} {
+    global hold_target
     set paths {}
     foreach scene {slow fast} {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
-                -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
             set pins {}
             foreach point [get_property $path_end points] {
                 lappend pins [get_full_name [get_property $point pin]]
@@ -59,6 +60,9 @@ proc hold_slack {pin_name} {
     return [get_property [get_pins $pin_name] slack_min]
 }
 
+# Hold target of the swaps and of the test that keeps the routing, 0 ps unless ECO_HOLD_TARGET raises it
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+
 # Measure before any change
 lassign [worst_slacks] setup_before hold_slow_before hold_fast_before
 set summary [open $reports/eco_summary.txt w]
@@ -74,8 +78,9 @@ set swapped 0
 for {set round 0} {$round < 3} {incr round} {
     set count 0
     dict for {endpoint pins} [hold_paths] {
-        if {[hold_slack $endpoint] >= 0.0} continue
+        if {[hold_slack $endpoint] >= $hold_target} continue
         foreach pin_name [lrange $pins 0 end-1] {
+            if {![llength [get_pins -quiet $pin_name]]} continue
             set cell [get_cells -of_objects [get_pins $pin_name]]
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
@@ -84,7 +89,7 @@ for {set round 0} {$round < 3} {incr round} {
             replace_cell $cell [lib_cell $replacement]
             puts "ECO: [get_full_name $cell] $master to $replacement"
             incr count
-            if {[hold_slack $endpoint] >= 0.0} break
+            if {[hold_slack $endpoint] >= $hold_target} break
         }
     }
     incr swapped $count
@@ -95,7 +100,7 @@ for {set round 0} {$round < 3} {incr round} {
 set captures 0
 dict for {endpoint pins} [hold_paths] {
     set before [hold_slack $endpoint]
-    if {$before >= 0.0} continue
+    if {$before >= $hold_target} continue
     set cell [get_cells -of_objects [get_pins $endpoint]]
     set master [get_property $cell ref_name]
     if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> base]} continue
@@ -114,8 +119,15 @@ note [format "ECO: %d cells slowed, %d capture flip-flops made faster" $swapped 
 note [format "After the swaps: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_swapped $hold_slow_swapped $hold_fast_swapped]
 
-# Keep the routing as it is when the swaps closed timing
-if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= 0.0} {
+# Count slew and capacitance limits missed on the extracted wires
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+note "ECO: $electrical pins over their slew or capacitance limit"
+if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# Keep the routing as it is when the swaps closed timing and no limit is missed
+if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= $hold_target && $electrical == 0} {
     note "ECO: no buffer needed, routing unchanged"
     close $summary
     save_stage eco
@@ -136,6 +148,12 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
+
+# Buffer the nets over their limits first. The resizer judges them on the extracted parasitics.
+if {$electrical > 0} {
+    repair_design
+    note "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left before routing"
+}
 if {$setup_swapped < 0.0} {
     repair_timing -setup -setup_margin 2 -repair_tns 100
 }
