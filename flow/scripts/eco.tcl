@@ -173,6 +173,18 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# Keep two free sites beside each new cell, so that it leaves its neighbours' pin access as routed.
+# Without them, the ECO's detailed route stopped on DRT-1231, a flip-flop D pin with no access point.
+set padded {}
+foreach inst $changed {
+    if {![dict exists $placed [$inst getName]]} {
+        lappend padded [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
+}
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 2 -right 2
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
