@@ -120,10 +120,50 @@ note [format "After the swaps: setup %.1f ps at SS, hold %.1f ps at SS and %.1f 
     $setup_swapped $hold_slow_swapped $hold_fast_swapped]
 
 # Count slew and capacitance limits missed on the extracted wires
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical [electrical_misses]
 note "ECO: $electrical pins over their slew or capacitance limit"
+
+# Lighten those nets without touching a wire. RVT pins have about 4% less input capacitance than LVT
+# and SLVT ones of the same footprint, so each load of a net over its limit becomes RVT where the setup
+# paths from the cell keep 50 ps.
 if {$electrical > 0} {
+    sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    puts $report
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {[llength $net]} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    set lightened 0
+    dict for {net_name net} $nets {
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t)_(L|SL)$} $master -> base]} continue
+            set worst_out 1e30
+            foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+                set worst_out [expr {min($worst_out, [get_property $out slack_max])}]
+            }
+            if {$worst_out < $setup_floor} continue
+            replace_cell $cell [lib_cell ${base}_R]
+            incr lightened
+        }
+    }
+    set electrical [electrical_misses]
+    lassign [worst_slacks] setup_swapped hold_slow_swapped hold_fast_swapped
+    note [format "ECO: %d loads on %d nets made RVT, %d pins left over their limit" $lightened \
+        [dict size $nets] $electrical]
+    note [format "After the load swaps: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+        $setup_swapped $hold_slow_swapped $hold_fast_swapped]
 }
 
 # Keep the routing as it is when the swaps closed timing and no limit is missed
