@@ -2,7 +2,9 @@ Gordes-ULC integration
 ======================
 
 Gordes-ULC is delivered as the flat ASAP7 hard macro ``gordes_ulc``, with the
-lane count (``LANES``) that the specification gives. You place it as a block
+lane count (``LANES``) that the specification gives: five MAC lanes, which
+take 320 ``core_clk`` cycles a PRB on the sustained workload, within the 392
+cycles that the carrier allows. You place it as a block
 with its own clock trees and its own power grid up to M7. Its signal pins are
 on the south and north edges, and its supply pins are M7 straps that your M8
 grid lands on. What the ports and registers do is given in the interface
@@ -72,8 +74,8 @@ Abstract
 
 The outline is the LEF's ``SIZE``. The core is a 2:1 rectangle sized for 53%
 utilization, and the die adds four rows (1.08 um) above and below the core
-and 2.16 um at each side. In run 7 the die is 254.88 x 127.44 um
-(32,481.9 um2), and the core 250.56 x 125.28 um. The models state the die's
+and 2.16 um at each side. The die is 250.02 x 125.01 um (31,255.0 um2),
+and the core 245.70 x 122.85 um. The models state the die's
 area as the cell's area.
 
 M1 to M7 are obstructed over the whole die, including the 2.16 um strips at
@@ -170,10 +172,9 @@ one connection does this:
 
 The block's static IR drop is limited to 3% of the supply on each rail (the
 specification's limit), with 3 mW for each SRAM macro. Sign-off measures it
-with ideal supplies on all of the block's M7 pin shapes (69 for VDD, 72 for
-VSS), which stands for an M8 grid that lands on every M7 strap. Run 7 gave
-1.79% on VDD and 1.67% on VSS at the workload's power, worst at the
-descriptor queue. A coarser M8 grid over the block raises the block's share,
+with ideal supplies on all of the block's M7 pin shapes (69 for VDD and 69 for
+VSS), which stands for an M8 grid that lands on every M7 strap. Run 13 gave
+1.88% on VDD and 1.70% on VSS at the workload's power of 81.2 mW. A coarser M8 grid over the block raises the block's share,
 and that case has not been analysed.
 The drops of the two levels add, so your grid's drop from the bumps to
 those crossings must stay within the SoC's limit less the block's 3%.
@@ -206,9 +207,9 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 7
-the mean arrival at the registers was 313.8 ps at SS, 236.8 ps at TT and
-194.4 ps at FF for ``core_clk``, and 80.0, 57.9 and 45.9 ps for ``hclk``. Do not add the block's latency again with ``set_clock_latency``.
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 13
+the mean arrival at the registers was 304.6 ps at SS, 231.5 ps at TT and
+190.8 ps at FF for ``core_clk``, and 74.7, 53.8 and 42.6 ps for ``hclk``. Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, and the port registers are held near that mean. Deliver the edge
@@ -281,7 +282,7 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 7 gave these figures, in ps and with 4 fF
+beside the block's own timing. Run 13 gave these figures, in ps and with 4 fF
 on the outputs:
 
 .. list-table::
@@ -306,142 +307,142 @@ on the outputs:
      - Block, 5% derate
    * - ``s_sample_tdata[0]``
      - Setup to ``core_clk``
-     - -125.0
-     - -125.0
-     - -105.2
-     - -102.6
-     - -102.6
-     - -91.2
+     - -104.8
+     - -104.8
+     - -83.1
+     - -95.8
+     - -95.8
+     - -83.4
    * - ``s_sample_tdata[0]``
      - Hold to ``core_clk``
-     - 173.4
-     - 173.4
-     - 193.3
-     - 129.5
-     - 129.5
-     - 141.6
+     - 155.5
+     - 155.5
+     - 176.9
+     - 122.3
+     - 122.3
+     - 135.2
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -110.8
-     - -110.8
-     - -90.2
-     - -76.2
-     - -76.2
-     - -63.8
+     - -91.6
+     - -91.6
+     - -70.6
+     - -83.1
+     - -83.1
+     - -70.7
    * - ``s_desc_tvalid``
      - Hold to ``core_clk``
-     - 168.5
-     - 168.5
-     - 189.1
-     - 101.0
-     - 101.0
-     - 113.8
+     - 163.5
+     - 163.5
+     - 184.1
+     - 112.6
+     - 112.6
+     - 125.1
    * - ``hwdata[0]``
      - Setup to ``hclk``
-     - 33.2
-     - 33.2
-     - 38.8
-     - 9.2
-     - 9.2
-     - 12.5
+     - 46.9
+     - 46.9
+     - 53.0
+     - 14.7
+     - 14.7
+     - 18.0
    * - ``hwdata[0]``
      - Hold to ``hclk``
-     - -3.3
-     - -3.3
-     - 2.5
-     - 8.8
-     - 8.8
-     - 12.2
+     - -15.7
+     - -15.7
+     - -9.4
+     - 3.9
+     - 3.9
+     - 7.4
    * - ``m_layer_tdata[0]``
      - Clock to output, late
-     - 451.7
+     - 432.4
+     - 421.6
+     - 442.7
+     - 258.3
+     - 253.4
+     - 266.1
+   * - ``m_layer_tdata[0]``
+     - Clock to output, early
+     - 429.7
+     - 393.8
+     - 374.1
+     - 258.0
+     - 239.2
+     - 227.2
+   * - ``s_sample_tready``
+     - Clock to output, late
+     - 482.0
+     - 470.4
+     - 493.9
+     - 281.2
+     - 275.9
+     - 289.7
+   * - ``s_sample_tready``
+     - Clock to output, early
+     - 472.6
      - 440.6
-     - 462.6
-     - 265.6
-     - 260.6
-     - 273.6
-   * - ``m_layer_tdata[0]``
-     - Clock to output, early
-     - 447.7
-     - 411.6
-     - 391.0
-     - 265.1
-     - 246.2
-     - 233.9
-   * - ``s_sample_tready``
-     - Clock to output, late
-     - 547.0
-     - 535.3
-     - 562.1
-     - 321.0
-     - 315.6
-     - 331.4
-   * - ``s_sample_tready``
-     - Clock to output, early
-     - 535.9
-     - 504.1
-     - 478.9
-     - 317.8
-     - 300.3
-     - 285.3
+     - 418.6
+     - 278.7
+     - 261.7
+     - 248.6
    * - ``hrdata[0]``
      - Clock to output, late
-     - 186.9
-     - 175.9
-     - 184.7
-     - 101.9
-     - 96.9
-     - 101.8
+     - 181.3
+     - 170.3
+     - 178.8
+     - 97.6
+     - 92.6
+     - 97.3
    * - ``hrdata[0]``
      - Clock to output, early
-     - 184.7
-     - 163.9
-     - 155.7
-     - 101.7
-     - 91.3
-     - 86.7
+     - 179.0
+     - 157.6
+     - 149.7
+     - 97.4
+     - 86.8
+     - 82.5
    * - ``core_clk``
      - Insertion, early
-     - 157.4
-     - 157.4
-     - 149.6
-     - 102.2
-     - 102.2
-     - 97.1
+     - 170.0
+     - 170.0
+     - 161.5
+     - 107.9
+     - 107.9
+     - 102.5
    * - ``core_clk``
      - Insertion, late
-     - 370.4
-     - 370.4
-     - 388.9
-     - 228.3
-     - 228.3
-     - 239.8
+     - 354.7
+     - 354.7
+     - 372.4
+     - 224.6
+     - 224.6
+     - 235.8
    * - ``hclk``
      - Insertion, early
-     - 48.4
-     - 48.4
-     - 46.0
-     - 31.7
-     - 31.7
+     - 46.9
+     - 46.9
+     - 44.6
      - 30.1
+     - 30.1
+     - 28.6
    * - ``hclk``
      - Insertion, late
-     - 60.8
-     - 60.8
-     - 63.8
-     - 39.5
-     - 39.5
-     - 41.5
+     - 57.1
+     - 57.1
+     - 60.0
+     - 36.9
+     - 36.9
+     - 38.7
 
 Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 7 it lay up to 45.5 ps (SS)
-and 25.6 ps (FF) before the model's arc, at ``scan_out[1]``. Against the
+arrival comes sooner: over every output of run 13 it lay up to 39.8 ps (SS)
+and 21.1 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
-by up to 20.6 ps (SS) and 12.8 ps (FF), and the early clock-to-output falls
-by up to 57.0 ps and 32.5 ps. Keep these margins on hold at the block's
+by up to 21.4 ps (SS) and 12.9 ps (FF), and the early clock-to-output falls
+by up to 55.6 ps and 30.8 ps. Keep these margins on hold at the block's
 ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
 from its pins, or time those paths flat from the block's netlist and SPEF.
 
@@ -504,7 +505,9 @@ analysis (``constraints/func.sdc`` and ``constraints/shift.sdc``).
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
-balanced, and chain 7 holds the ``hclk`` flip-flops. Each chain stays in one
+balanced, and chain 7 holds the ``hclk`` flip-flops. In run 13 chains 0 to 6
+hold 1,355 or 1,356 flip-flops each (9,489 in all) and chain 7 holds 88.
+Chains 0, 2 and 4 invert. Each chain stays in one
 clock domain and has no lockup latch, so where you join chains of different
 clocks at the top, the lockup latch is yours. The reset synchronizers are
 not on the chains. The scan flip-flops shift through their inverting
@@ -515,3 +518,42 @@ The models are written in functional mode with ``scan_en`` left free, so
 ``scan_en``, ``scan_in`` and ``scan_out`` keep their arcs and the same models
 serve your shift mode at your shift clocks. Hold ``scan_en`` at 0 by case
 analysis in your functional mode.
+
+Power at the workload
+---------------------
+
+Sign-off gives 81.2 mW at TT on the bench's sustained workload in run 13, of
+which 55.2 mW is the nine SRAM macros (from their Liberty and the
+specification's 3 mW for each), 6.2 mW the clock
+network and 1.3 mW leakage. The activity comes from a simulation without
+cell delays, so glitch power is not included, and the SRAM figures are
+estimates.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - What you do about it
+   * - The SRAM and register file macros are ``fakeram`` views with no
+       layout, and their timing views are typical only (sign-off derates
+       them by 10%)
+     - Replace them with your memory compiler's macros of the same size and
+       pins, and time the block again with their views
+   * - Hold at FF has 2.0 ps of margin inside the block (run 13), and flat
+       timing at a top has read hold inside a block 4 to 6 ps worse than the
+       block alone
+     - Time the block flat from its netlist and SPEF at FF, or add hold
+       uncertainty at the block's ports as given under Timing models
+   * - The IR figure assumes an M8 strap landing on every M7 strap of the
+       block
+     - Analyse your own grid with the block's current map if your M8 pitch
+       is coarser
+   * - The model's early clock-to-output lies up to 39.8 ps (SS) above the
+       block's earliest output arrival
+     - Keep the hold margins given under Timing models on paths from the
+       block's outputs
+

@@ -166,3 +166,34 @@ cross an SRAM rest on its typical-only view and are estimates.
        routes; 530 hold buffers there. Detailed route: 19,831 markers after
        the first iteration (26 min, 22.4 GB), 3,438 after the second (36
        min, 24.0 GB); stopped in the third when the session ended
+   * - 12
+     - 501f546, 2026-12-24 16:57
+     - ``make signoff``: GDS, views, sign-off, own checks
+     - +46.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,691
+     - First clean ``make signoff`` at five lanes, 2 h 54 min. core_clk
+       299.4 to 369.3 ps at SS on extracted wires, 30.9 ps clock edges at
+       TT, 81.2 mW, IR drop 1.88%. SIGNOFF FAIL: seven pins of one
+       ``scan_en`` net at up to 325.5 ps against 320 ps at FF, and the five
+       pending rows of run 7 no longer failing. Own checks PASS. Detailed
+       route 1 h 51 min, 25.1 GB, 0 markers after six iterations
+       (`Five-lane sign-off <2026-12-24-five-lane-signoff.rst>`_)
+   * - 13
+     - ff76662, 2026-12-24 20:54
+     - ECO, fill, GDS, views, sign-off, own checks on run 12's route
+     - +46.6
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,691
+     - Run 12 continued: the ECO stage made the 83 loads of the
+       ``scan_en`` net RVT, no rerouting. **SIGNOFF PASS**, 28 checks, with
+       an empty pending list. Two earlier ECO attempts with a buffer
+       (c39f4c0, 6405a8d) stopped on DRT-1231 in the ECO's detailed route.
+       Picture ``layout.png``
+       (`Five-lane sign-off <2026-12-24-five-lane-signoff.rst>`_)

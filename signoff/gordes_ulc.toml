@@ -112,3 +112,16 @@ figure = "die_area_um2"
 min = 31254
 max = 31256
 
+
+# Hand-off views kept in the repository, held to the ones built from the final database
+[[rebuilt]]
+committed = "handoff/gordes_ulc.lef"
+built = "$flow/views/gordes_ulc.lef"
+
+[[rebuilt]]
+committed = "handoff/gordes_ulc_slow.lib"
+built = "$flow/views/gordes_ulc_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/gordes_ulc_fast.lib"
+built = "$flow/views/gordes_ulc_fast.lib"

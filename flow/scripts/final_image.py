@@ -222,7 +222,8 @@ for (label, colour, _), count in zip(GROUPS, counts):
     texts[label] = (text_mask(f"{label}  {detail}", 1), colour)
 legend = [
     [("heading", "Units, cells")] + [("cell", label) for label, _, _ in UNITS],
-    [("heading", "Lanes, cells")] + [("cell", label) for label, _, _ in LANES],
+    [("heading", "Lanes, cells")] + [("cell", label) for (label, _, _), count in zip(LANES, counts[len(UNITS):])
+                                       if count],
     [("heading", "Flow cells and macros")] + [("cell", label) for label, _, _ in ADDED] + [("macro", "macro")],
     [("heading", "Signal wires, segments")] + [("wire", first) for first in range(0, len(WIRE_LAYERS), 2)],
 ]

@@ -7,44 +7,47 @@ every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
 five MAC lanes, nine SRAM macros and about 52,000 cells.
 
-![Final layout of run 7](runs/layout.png)
+![Final layout of run 13](runs/layout.png)
 
-The picture is the final database of run 7, the last run routed to GDS
-(six lanes, commit 7224ee6), drawn by `flow/scripts/final_image.py`: SRAMs,
-standard cells by unit and lane, the clock tree, and signal wires by layer.
-The five-lane design has not been routed to GDS yet.
+The picture is the final database of run 13, drawn by
+`flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
+unit and lane, the clock tree, and signal wires by layer.
 
-**Status.** The block is **not signed off**. The RTL was frozen again at five
-lanes when the specification's limit `bench_prb_cycles` moved to 320 cycles a
-PRB, and the outline was fixed at 250.02 x 125.01 um (31,255.0 um2). The
-five-lane design has been through placement, the new clock tree (an own
-trunk to eight region taps, run 11) and global routing. Run 7 (six lanes,
-commit 7224ee6) is the last complete `signoff run`, with **SIGNOFF OPEN**: 24
-checks passed and four pending (hold on four scan links at -1.8 ps, clock edges
-at TT, two M4 spacing markers between abutting SRAMs, and the register pairing
-of the `rtl` check). `make signoff` has not been run end to end from a clean
-checkout. The open rows are in `signoff/pending` and under Open items below.
+**Status.** Run 13 gives **SIGNOFF PASS** at five lanes, with every check of
+`signoff run signoff/gordes_ulc.toml` passed and every own check passed, and
+`signoff/pending` is empty. Run 12 was the first `make signoff` from an empty
+build folder (commit 501f546), through synthesis, placement, the clock trunk,
+routing and the views. Its sign-off failed on seven pins of one scan-enable
+net, 5.5 ps over the 320 ps slew limit at FF, and on the five pending rows
+left from run 7, which no longer failed. Run 13 is run 12 continued at commit
+ff76662, whose ECO stage makes the loads of that net RVT. Make kept run 12's
+stages up to routing, whose inputs were unchanged by content, and reran the
+ECO stage, fill, GDS, the views, the sign-off run and the own checks. A
+single `make signoff` of that commit from an empty folder has not been run.
+The [run record](runs/2026-12-24-five-lane-signoff.rst) has both runs.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 320 cycles a PRB | see the bench figures in `runs/README.rst` | five lanes, `signoff run --only bench` |
-| Core clock | 1.0 GHz at SS | setup +2.8 ps at SS on global routes after repair | run 11 (five lanes), global route |
-| Hold | met at FF | +14.2 ps at FF on global routes, 530 hold buffers there | run 11, global route |
-| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps, 45 ps edges at TT | 333.8 to 399.1 ps at SS (mean 360.3), SRAM leads 54.7 to 69.3 ps, edges 44.3 ps at TT | run 11, clock tree stage on global routes |
-| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.91% at the floorplan | run 9, floorplan |
-| Global route | no overflow | 0 | run 11 |
-| Setup, extracted | 1.0 GHz at SS | +45.8 ps in both modes | run 7 (six lanes), sign-off |
-| Hold, extracted | met at FF | -1.8 ps on 4 scan links after the ECO | run 7 (six lanes), sign-off |
-| SLVT share | at most 32% of cells | 23.4% at the clock tree stage; 23.7% final in run 7 | run 11; run 7 |
-| IR drop | 3% per rail | 1.79% VDD, 1.67% VSS | run 7 (six lanes), sign-off |
-| DRC, LVS | clean | 0 DRC markers outside the stock rules, LVS clean; 2 router markers | run 7 (six lanes), sign-off |
-| Power | | 85.1 mW at TT on the workload | run 7 (six lanes), sign-off (estimate) |
+| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 13, bench |
+| Core clock | 1.0 GHz at SS, both modes | setup +46.6 ps (func, SS), +415.7 ps (shift, SS) | 13, sign-off |
+| Hold | met at every corner | +2.0 ps at FF, +16.0 ps at SS | 13, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 299.4 to 369.3 ps at SS (38.9 ps from the mean), 183.5 to 232.0 ps at FF, SRAM leads 55.0 to 72.4 ps | 13, own clock report |
+| Clock edges | 60 ps at TT (sign-off) | 30.9 ps | 13, sign-off |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 13, sign-off goals |
+| Routing | 0 markers | 0 after six detailed-route iterations (1 h 51 min, 25.1 GB); 0 DRC markers outside the stock rules | 12 route, 13 sign-off |
+| SLVT share | at most 32% of cells | 23.3% | 13, own check |
+| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 13, sign-off |
+| Power | | 81.2 mW at TT on the workload (estimate, SRAMs from their Liberty) | 13, sign-off |
+| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,985 placed | 13, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 13, sign-off |
 
-Run 7's figures are recorded in `runs/signoff.csv` and
-[its run record](runs/2026-12-24-first-signoff.rst); runs 9 to 11 are in
-[runs](runs/README.rst) and [the clock trunk record](runs/2026-12-24-clock-trunk.rst).
-Runs 9 to 11 used the scripts of commit c84b066, but were synthesized before
-the state encoding change of 7605cf7.
+The figures are in `runs/signoff.csv` (run 13, `--record`). Run 13's own
+checks (scan flush, clock report, SLVT share, lane slack, unclocked registers,
+floorplan rules, four-state reset) are listed in the run record.
+
+## Release 1.0
+
+RELEASE_SECTION
 
 ## Using it
 
@@ -59,6 +62,9 @@ only for `make model`.
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and chain stitching into `build/flow` |
 | `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database, fill and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC (see `doc/integration.rst`) |
+| `make views-compare` | The Liberty models' arcs and clock insertion beside the block's own extracted timing |
+| `make handoff` | Copies the LEF and the two Liberty models into `handoff/`, which the sign-off run holds to the rebuilt views |
+| `make layout-image` | The picture above, from the final database |
 | `make lanes6`, `make lanes7` | Bench of the six- and seven-lane variants (and synthesis of seven) |
 | `make check-lanes` | The synthesis report holds as many MAC lanes as the top level's default |
 | `tests/counter_wrap/counter_wrap.sh` | Unit bench of the event counters through bit 31 and saturation |
@@ -80,36 +86,41 @@ only for `make model`.
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `doc/` | Specification, interface, micro-architecture, design review, test plan, models |
+| `handoff/` | LEF and Liberty of the signed-off block, generated by `make views` and copied by `make handoff` |
 | `runs/` | Run table and run records |
 
 ## Open items
 
-- Sign-off: the block is not signed off. The rows of `signoff/pending` still
-  describe run 7 (six lanes), because no five-lane run has been extracted. A
-  clean `make signoff` has not been run end to end.
-- The five-lane run 11 (placement, the new clock tree, global routing) was
-  stopped in its third detailed-route iteration, when this session ended. Its
-  iterations left 19,831 markers (26 minutes at 8 threads, 22.4 GB peak) and
-  3,438 (36 minutes, 24.0 GB peak); run 7's first iteration left 21,403. Run
-  7's first-iteration markers were never written to a report, so where they
-  lay could not be read; by its fifth iteration 5 were left (2 at the abutting
-  sample banks, 2 against a VSS rail, 1 short). The routing stage now writes a
-  marker report after every iteration.
-- The clock tree meets its own limits on global routes, but with under 1 ps
-  of room on the 400 ps insertion limit, and 306 delay buffers hold the free
-  registers of each region back to the gated ones.
-- Synthesis now keeps state machines in their RTL encoding
-  (`flow/scripts/synth_state_encoding.tcl`), which brings the `rtl` check to
-  0 differing registers on a five-lane placed database. Runs 9 to 11 were
-  synthesized before that change.
-- The ECO stage can now add hold buffers and reroutes every net whose wires
-  lie under or beside a new cell ([record](runs/2026-12-24-eco-buffers.rst)).
-  It has not been run to a routed result.
-- Mutants: 29 of 30 and 20 of 20 caught at five lanes. The survivor is bit 31
-  of the read-only event counters; the unit bench `tests/counter_wrap` reaches
-  it through a simulator deposit, but the mutants check runs only the
-  top-level bench. A core reset while an AHB bridge request is pending is not
-  reached by any run.
+- Run 13's sign-off rests on run 12's stages up to routing, built by
+  `make signoff` at commit 501f546. The ECO stage, fill, GDS, views and
+  sign-off ran at commit ff76662. No single `make signoff` of ff76662 or a
+  later commit has been run from an empty folder, so the whole flow of the
+  release commit has not been shown to reproduce run 13 in one pass. The
+  stages before the ECO had the same inputs by content.
+- The ECO stage fixed run 12's one slew miss by making 83 loads RVT, with
+  no rerouting. Its buffer path (new cells, incremental global and detailed
+  route) was tried on run 12's database twice and stopped both times in the
+  first detailed-route iteration with DRT-1231 (no access point on the D pin
+  of `u_output/gen_half[1].gen_layer[0].gen_entry[10].word[9]`), with
+  519 markers at 70% of the pass. The cause was not found, and a buffer
+  ECO has not been shown to converge on a routed database.
+- The slew miss came from the `scan_en` tree, which the flow times at
+  1 GHz with its SDC but sign-off holds constant. The route stage's repair
+  judged that net on global-route parasitics under the limit. It was 5.5 ps
+  over on the extracted wire.
+- Hold at FF has 2.0 ps of margin after extraction (run 13).
+- The clock tree has 369.3 ps of insertion at SS on extracted wires against
+  the specification's 400 ps, and the clock tree stage of run 12 left 1,927 cells named as hold
+  buffers. A flat block of this size is commonly built with well
+  under 300 ps and a few hundred hold buffers. The trunk takes about 190 ps
+  of it in four BUFx16f stages, and the gated registers sit five tree
+  levels and a clock gate below a tap. Fewer levels below the gates were
+  not tried.
+- The detailed route takes 1 h 51 min and 25 GB at eight threads, so two
+  routes do not fit in the machine's 47 GB at once.
+- Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
+  read-only event counters. The unit bench `tests/counter_wrap` reaches it
+  through a simulator deposit, which the top-level bench may not use.
 - Six lanes give 57,307 cells and 256 cycles a PRB, seven 63,660 cells and
-  224 cycles a PRB; both are simulated (`make lanes6`, `make lanes7`), only
-  five are implemented.
+  224 cycles a PRB. Both are simulated (`make lanes6`, `make lanes7`), and
+  only five are implemented.
