@@ -47,7 +47,16 @@ floorplan rules, four-state reset) are listed in the run record.
 
 ## Release 1.0
 
-RELEASE_SECTION
+Release 1.0 is commit 0a5e28b. On it, `signoff run signoff/gordes_ulc.toml
+--release -D flow=build/flow` gave **SIGNOFF PASS** on run 13's database,
+with 30 checks passed, the `rebuilt` check holding `handoff/` to the views,
+and the `record` check holding `runs/signoff.csv` to the run. Four checks had
+nothing to judge (frozen, antenna, levels, faults). No pending row is open.
+
+The database is run 13's: routed by `make signoff` at 501f546 (run 12), then
+ECO, fill, GDS and views at ff76662. The flow inputs of 0a5e28b equal those
+of ff76662 by content, and `make -n finish views` on it rebuilt nothing.
+A single `make signoff` of 0a5e28b from an empty folder has not been run.
 
 ## Using it
 
