@@ -34,7 +34,7 @@ The [run record](runs/2026-12-24-five-lane-signoff.rst) has both runs.
 | Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 299.4 to 369.3 ps at SS (38.9 ps from the mean), 183.5 to 232.0 ps at FF, SRAM leads 55.0 to 72.4 ps | 13, own clock report |
 | Clock edges | 60 ps at TT (sign-off) | 30.9 ps | 13, sign-off |
 | Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 13, sign-off goals |
-| Routing | 0 markers | 0 after six detailed-route iterations (1 h 51 min, 25.1 GB); 0 DRC markers outside the stock rules | 12 route, 13 sign-off |
+| Routing | 0 markers | 0 after six detailed-route iterations (1 h 51 min, 25.1 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 12 route, 13 sign-off |
 | SLVT share | at most 32% of cells | 23.3% | 13, own check |
 | IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 13, sign-off |
 | Power | | 81.2 mW at TT on the workload (estimate, SRAMs from their Liberty) | 13, sign-off |
