@@ -200,6 +200,12 @@ Three ECO stages were run on run 12's routed database:
      - The same, with two free sites kept beside the new buffer
      - The same error on the same pin after 15 min, and the same 519
        markers
+   * - run 14, HEAD's stage with ``ECO_NO_LOAD_SWAP=1
+       ECO_EXTRA_NETS=net31``
+     - The buffer of c39f4c0, with the wires of ``net31`` taken off too
+     - No DRT-1231. The first iteration took 28 min (23.3 GB) and left 911
+       markers, the second stood at 882 after 7 min of its pass. Stopped
+       there, when the session's time ran short
    * - ff76662
      - Each load of the net made RVT where the cell's outgoing setup
        paths keep 50 ps, before any buffer
@@ -219,9 +225,12 @@ ones (SE of SDFHx1 at FF: 1.155 against 1.201 fF), which took the far end of
 the net under 320 ps. The D pin that DRT-1231 named lies on ``net31``, a
 net of ten loads in the output field at (191.2, 25.9) um. Whether the ECO
 had taken that net's wires off, and why the pin lost its access points, was
-not found, and the padding did not change the outcome. The buffer path of
-the ECO stage therefore has still not been shown to converge on a routed
-database.
+not found, and the padding did not change the outcome. In run 14 the net
+was rerouted as well (it had not been among the nets that the stage took
+off), and the error went away. The router then worked on the whole die in
+each iteration, as in a fresh route, and one buffer left 911 markers after
+the first. The buffer path of the ECO stage therefore has still not been
+shown to converge on a routed database.
 
 Sign-off of run 13
 ------------------

@@ -197,3 +197,16 @@ cross an SRAM rest on its typical-only view and are estimates.
        (c39f4c0, 6405a8d) stopped on DRT-1231 in the ECO's detailed route.
        Picture ``layout.png``
        (`Five-lane sign-off <2026-12-24-five-lane-signoff.rst>`_)
+   * - 14
+     - ebc8fc5 with the ECO options of the next commit, 2026-12-24 21:42
+     - ECO trial on run 12's route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 911
+     - 
+     - ``ECO_NO_LOAD_SWAP=1 ECO_EXTRA_NETS=net31``: one buffer on the
+       ``scan_en`` net by ``repair_design``, its nets and ``net31``
+       rerouted. No DRT-1231; 911 markers after the first detailed-route
+       iteration (28 min, 23.3 GB), 882 at 30% of the second, stopped

@@ -126,10 +126,10 @@ proc electrical_misses {} {
 set electrical [electrical_misses]
 note "ECO: $electrical pins over their slew or capacitance limit"
 
-# Lighten those nets without touching a wire. RVT pins have about 4% less input capacitance than LVT
+# Lighten those nets without touching a wire, unless ECO_NO_LOAD_SWAP leaves them to the buffers. RVT pins have about 4% less input capacitance than LVT
 # and SLVT ones of the same footprint, so each load of a net over its limit becomes RVT where the setup
 # paths from the cell keep 50 ps.
-if {$electrical > 0} {
+if {$electrical > 0 && ![info exists ::env(ECO_NO_LOAD_SWAP)]} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set report [sta::redirect_string_end]
@@ -318,6 +318,17 @@ foreach net [$block getNets] {
     }
     if {$over} {
         dict set reroute [$net getName] $net
+    }
+}
+# Take the wires off the nets that ECO_EXTRA_NETS names too (comma-separated). A pin that DRT-1231 reports
+# without an access point lies on a net that the stage left routed, and rerouting that net clears it.
+if {[info exists ::env(ECO_EXTRA_NETS)]} {
+    foreach extra [split $::env(ECO_EXTRA_NETS) ","] {
+        set net [$block findNet $extra]
+        if {$net eq "NULL"} {
+            error "eco: ECO_EXTRA_NETS names $extra, which is not a net"
+        }
+        dict set reroute $extra $net
     }
 }
 dict for {name net} $reroute {

@@ -111,8 +111,11 @@ only for `make model`.
   route) was tried on run 12's database twice and stopped both times in the
   first detailed-route iteration with DRT-1231 (no access point on the D pin
   of `u_output/gen_half[1].gen_layer[0].gen_entry[10].word[9]`), with
-  519 markers at 70% of the pass. The cause was not found, and a buffer
-  ECO has not been shown to converge on a routed database.
+  519 markers at 70% of the pass. With that net rerouted too (run 14,
+  `ECO_EXTRA_NETS=net31`), the error went away, but one buffer left 911
+  markers after a 28-minute first iteration over the whole die, and the run
+  was stopped in the second. A buffer ECO has not been shown to converge on
+  a routed database.
 - The slew miss came from the `scan_en` tree, which the flow times at
   1 GHz with its SDC but sign-off holds constant. The route stage's repair
   judged that net on global-route parasitics under the limit. It was 5.5 ps
