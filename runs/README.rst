@@ -198,7 +198,7 @@ cross an SRAM rest on its typical-only view and are estimates.
        Picture ``layout.png``
        (`Five-lane sign-off <2026-12-24-five-lane-signoff.rst>`_)
    * - 14
-     - ebc8fc5 with the ECO options of the next commit, 2026-12-24 21:42
+     - ECO options of 2a985f9 (run from a copy before that commit), 2026-12-24 21:42
      - ECO trial on run 12's route, stopped
      - 
      - 
