@@ -28,9 +28,18 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(call stamp,extracted_timing) $(S
 	TIMING_STAGE=route $(OPENROAD) flow/scripts/extracted_timing.tcl 2>&1 | tee $(FLOW_DIR)/route_timing.log
 
 # Timing ECO on the extracted routes, a copy of the routed database when nothing fails
-$(call stamp,eco): flow/scripts/eco.tcl $(STAGE_INPUTS)
+# (with ECO_HOLD_ROUTING, routed again with the other nets' wiring held and then checked against the
+# routed database over the rerouted area, each in a session of its own)
+$(call stamp,eco): flow/scripts/eco.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl \
+	flow/scripts/eco_compare.tcl flow/scripts/eco_check.sh $(STAGE_INPUTS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef $(call stamp,eco) $(STAGE)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
+	flow/scripts/eco_check.sh 2>&1 | tee $(FLOW_DIR)/eco_check.log
+
+# The ECO's DRC check on a bad input: a short laid on the saved database must raise a marker
+.PHONY: eco-check-bad-input
+eco-check-bad-input: $(FLOW_DIR)/eco.odb
+	$(OPENROAD) flow/scripts/eco_check_bad_input.tcl 2>&1 | tee $(FLOW_DIR)/eco_check_bad_input.log
 
 # Fill, final database, DEF, netlists and GDS, then timing of the final database
 $(call stamp,finish): flow/scripts/finish.tcl $(STAGE_INPUTS)

@@ -170,6 +170,9 @@ if {$electrical > 0 && ![info exists ::env(ECO_NO_LOAD_SWAP)]} {
 if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= $hold_target && $electrical == 0} {
     note "ECO: no buffer needed, routing unchanged"
     close $summary
+    set file [open $reports/eco_check_box.txt w]
+    puts $file "unchanged"
+    close $file
     save_stage eco
     exit
 }
@@ -259,14 +262,17 @@ foreach inst $changed {
 set pin_nets [dict size $reroute]
 
 # Take them off every other net whose M1 or M2 wiring lies over a changed cell as well, because kept
-# M2 wires across a new buffer's pins left router markers that no iteration removed. Boxes are widened
-# by twice the M2 spacing, which reaches the pads of the pins' access vias, and binned by 2 um. Clock
-# leaves are included: their sinks' M2 jogs reach into the next sites.
+# M2 wires across a new buffer's pins left router markers that no iteration removed (run 7). With held
+# routing (ECO_HOLD_ROUTING), cells with a pin on a rerouted net count too: a held M2 access stub beside
+# such a pin left 6 markers at that net's far end (run 17). Boxes are widened by twice the M2 spacing,
+# which reaches the pads of the pins' access vias, and binned by 2 um. Clock leaves are included: their
+# sinks' M2 jogs reach into the next sites. A macro counts by its pin's shapes, not its outline.
 set reach [expr {2 * [[[ord::get_db_tech] findLayer M2] getSpacing]}]
 set bin 2000
 set boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
+set covered {}
+proc add_box {box} {
+    global reach bin boxes
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
@@ -274,6 +280,22 @@ foreach inst $changed {
     for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
         for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
             dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+foreach inst $changed {
+    add_box [$inst getBBox]
+    dict set covered [$inst getName] 1
+}
+set hold_routing [info exists ::env(ECO_HOLD_ROUTING)]
+dict for {name net} [expr {$hold_routing ? $reroute : {}}] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            add_box [$iterm getBBox]
+        } elseif {![dict exists $covered [$inst getName]]} {
+            add_box [$inst getBBox]
+            dict set covered [$inst getName] 1
         }
     }
 }
@@ -337,7 +359,7 @@ dict for {name net} $reroute {
         odb::dbWire_destroy $wire
     }
 }
-note [format "ECO: %d nets on changed pins and %d nets over changed cells routed again" \
+note [format "ECO: %d nets on changed pins and %d nets over their cells routed again" \
     $pin_nets [expr {[dict size $reroute] - $pin_nets}]]
 
 # Measure after the repair, with estimates on the new nets
@@ -345,14 +367,77 @@ lassign [worst_slacks] setup_after hold_slow_after hold_fast_after
 note [format "After the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_after $hold_slow_after $hold_fast_after]
 
-# Route the changed nets again
+# Route the changed nets again. By default the detailed router routes every net from its guides,
+# starting from the wiring that is left, as it does with any regular net that it reads (run 14: a full
+# route in time and memory). With ECO_HOLD_ROUTING set, the wiring of every other net is held as special
+# wiring, so that the router routes only the changed nets (flow/scripts/eco_hold.tcl). That took
+# minutes, but the router does not count corner spacing against held wiring: the check of
+# flow/scripts/eco_check.sh then finds markers that the routed database did not have (run 16).
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+source flow/scripts/eco_hold.tcl
+set route_start [clock seconds]
+if {$hold_routing} {
+    # The access points that the routing stage stored go first: the router, which finds access only
+    # for the pins of the nets that it routes, crashed while writing its access points over them
+    # (odb::dbITerm::setAccessPoint, on run 12's database).
+    eco_clear_access_points
+    set held [eco_hold_routing $reroute]
+}
 detailed_route \
     -output_drc $reports/eco_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1
-note "Detailed route after the ECO: [drt::detailed_route_num_drvs] DRC markers"
+set markers [drt::detailed_route_num_drvs]
+if {$hold_routing} {
+    eco_release_routing $held
+}
+note [format "Detailed route after the ECO: %d DRC markers, %d nets routed again by the ECO, %d s%s" \
+    $markers [dict size $reroute] [expr {[clock seconds] - $route_start}] \
+    [expr {$hold_routing ? ", other wiring held" : ", every net routed by the router"}]]
+
+# With held routing, write the box that holds every rerouted net, widened by 2 um within the die, for
+# the DRC check that flow/scripts/eco_check.sh runs on the saved database in sessions of its own. The
+# router's check reads the design once a session, so here it would judge the held wiring as special
+# shapes again. Without held routing the router's own count covers every net of the die.
+if {!$hold_routing} {
+    set file [open $reports/eco_check_box.txt w]
+    puts $file "rerouted"
+    close $file
+} else {
+    set check_box {}
+    dict for {name net} $reroute {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![llength $check_box]} {
+                    set check_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                } else {
+                    lassign $check_box x0 y0 x1 y1
+                    set check_box [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+                        [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+                }
+            }
+        }
+    }
+    if {![llength $check_box]} {
+        error "eco: no rerouted net has wiring after the detailed route"
+    }
+    set die [$block getDieArea]
+    lassign $check_box x0 y0 x1 y1
+    set check_box [list [expr {max($x0 - 2000, [$die xMin])}] [expr {max($y0 - 2000, [$die yMin])}] \
+        [expr {min($x1 + 2000, [$die xMax])}] [expr {min($y1 + 2000, [$die yMax])}]]
+    set file [open $reports/eco_check_box.txt w]
+    puts $file [join $check_box]
+    close $file
+}
 close $summary
+if {$markers > 0} {
+    save_stage eco_markers
+    error "eco: the detailed route left $markers DRC markers"
+}
 
 # Save before extraction, which drops the router's patches
 save_stage eco
