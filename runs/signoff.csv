@@ -7,11 +7,11 @@ gordes_ulc,die_area_um2,31255
 gordes_ulc,die_aspect,2
 gordes_ulc,excepted_endpoints,336
 gordes_ulc,exceptions,10
-gordes_ulc,hold_slack_ns,0.002036
+gordes_ulc,hold_slack_ns,0.003551
 gordes_ulc,max_delays_ns,1
 gordes_ulc,period_ns,1
-gordes_ulc,power_mw,81.2206
-gordes_ulc,setup_slack_ns,0.046571
+gordes_ulc,power_mw,81.2195
+gordes_ulc,setup_slack_ns,0.045827
 gordes_ulc,synth_cells,52452
 gordes_ulc,timed_endpoints,40756
-gordes_ulc,wire_length_um,416970
+gordes_ulc,wire_length_um,416974
