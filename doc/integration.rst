@@ -282,7 +282,8 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 13 gave these figures, in ps and with 4 fF
+beside the block's own timing. Run 20, whose views are the committed models, gave
+these figures, in ps and with 4 fF
 on the outputs:
 
 .. list-table::
@@ -309,7 +310,7 @@ on the outputs:
      - Setup to ``core_clk``
      - -104.8
      - -104.8
-     - -83.1
+     - -83.0
      - -95.8
      - -95.8
      - -83.4
@@ -323,8 +324,8 @@ on the outputs:
      - 135.2
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -91.6
-     - -91.6
+     - -91.7
+     - -91.7
      - -70.6
      - -83.1
      - -83.1
@@ -336,7 +337,7 @@ on the outputs:
      - 184.1
      - 112.6
      - 112.6
-     - 125.1
+     - 125.2
    * - ``hwdata[0]``
      - Setup to ``hclk``
      - 46.9
@@ -363,28 +364,28 @@ on the outputs:
      - 266.1
    * - ``m_layer_tdata[0]``
      - Clock to output, early
-     - 429.7
-     - 393.8
-     - 374.1
-     - 258.0
+     - 429.8
+     - 393.9
+     - 374.2
+     - 258.1
      - 239.2
-     - 227.2
+     - 227.3
    * - ``s_sample_tready``
      - Clock to output, late
-     - 482.0
-     - 470.4
-     - 493.9
-     - 281.2
-     - 275.9
-     - 289.7
+     - 482.5
+     - 470.8
+     - 494.4
+     - 281.5
+     - 276.2
+     - 290.0
    * - ``s_sample_tready``
      - Clock to output, early
-     - 472.6
-     - 440.6
-     - 418.6
-     - 278.7
-     - 261.7
-     - 248.6
+     - 473.1
+     - 441.1
+     - 419.0
+     - 279.0
+     - 262.0
+     - 248.9
    * - ``hrdata[0]``
      - Clock to output, late
      - 181.3
@@ -411,12 +412,12 @@ on the outputs:
      - 102.5
    * - ``core_clk``
      - Insertion, late
-     - 354.7
-     - 354.7
-     - 372.4
-     - 224.6
-     - 224.6
-     - 235.8
+     - 354.8
+     - 354.8
+     - 372.5
+     - 225.2
+     - 225.2
+     - 236.5
    * - ``hclk``
      - Insertion, early
      - 46.9
@@ -438,7 +439,7 @@ Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 13 it lay up to 39.8 ps (SS)
+arrival comes sooner: over every output of run 20 it lay up to 39.8 ps (SS)
 and 21.1 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
 by up to 21.4 ps (SS) and 12.9 ps (FF), and the early clock-to-output falls
@@ -543,7 +544,7 @@ Open items
        them by 10%)
      - Replace them with your memory compiler's macros of the same size and
        pins, and time the block again with their views
-   * - Hold at FF has 2.0 ps of margin inside the block (run 13), and flat
+   * - Hold at FF has 3.6 ps of margin inside the block (runs 15 and 20), and flat
        timing at a top has read hold inside a block 4 to 6 ps worse than the
        block alone
      - Time the block flat from its netlist and SPEF at FF, or add hold

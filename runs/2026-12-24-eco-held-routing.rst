@@ -5,11 +5,10 @@ The ECO stage's buffer path adds or resizes cells on the routed database and
 routes the changed nets again. On run 12's database it stopped twice with
 DRT-1231, and in run 14, with the named net rerouted as well, one buffer left
 911 markers after a 28-minute first iteration and 882 at 30% of the second.
-This record finds why the router worked over the whole die and changes the
-stage so that it routes only the changed nets. Runs 16 to 18 ran on copies of
-run 12's ``route.odb`` and ``route.spef`` (the database that run 13 signed
-off), each in a folder of its own, with six threads, while run 15 (the clean
-``make signoff``) used eight.
+This record finds why the router worked over the whole die, tries holding
+the unchanged wiring so that only the changed nets are routed (runs 16 to
+18), and then returns to the full route with the stored access points
+cleared (runs 19 and 21).
 
 Cause
 -----
@@ -22,8 +21,8 @@ was a full route of all 56,339 nets that started from the wiring of the last
 one. Its iteration time (28 minutes) and memory (23.3 GB) were those of a full
 route. Destroying only the changed nets' wires cannot make it incremental.
 
-The router leaves special nets alone and keeps clear of their shapes. The
-stage now holds every unchanged net that way (``flow/scripts/eco_hold.tcl``):
+The router leaves special nets alone and keeps clear of their shapes. With
+``ECO_HOLD_ROUTING`` set, the stage holds every unchanged net that way (``flow/scripts/eco_hold.tcl``):
 
 1. Drop the access points that the routing stage stored. With them in place
    the router, which finds access only for the pins of the nets that it
@@ -59,64 +58,100 @@ comparison found 29 new markers.
 Results
 -------
 
+All runs below started from copies of run 12's ``route.odb`` and
+``route.spef``, each in a folder of its own, run 16 to 18 with six threads and
+19 and 21 with eight. Runs 16 to 18 ran the stage before commit 92dab21,
+with held routing as its only path; it equals ``ECO_HOLD_ROUTING=1`` of
+92dab21 but for the DRC check. Run 19 ran 92dab21 and run 21 62937c5. The hold-buffer case is ``ECO_HOLD_TARGET=20
+ECO_HOLD_MARGIN=20``: 5,620 threshold-voltage swaps and 57 faster capture
+flip-flops take hold at FF from +2.0 to +3.1 ps, 74 loads of the one net over
+its slew limit become RVT, and ``repair_timing`` then adds 131 hold buffers
+for hold of +20.0 ps at FF on estimates (setup +29.8 ps at SS). The one-buffer
+case is ``ECO_NO_LOAD_SWAP=1``: ``repair_design`` buffers the net over its
+slew limit instead.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - ECO
-     - Nets routed again
-     - Markers by iteration
+     - ECO, routing
+     - Nets routed again by the stage
+     - Router markers by iteration
      - Time, peak memory
    * - 14 (before)
-     - one buffer on the ``scan_en`` net (``ECO_NO_LOAD_SWAP=1``), all nets
-       rerouted by the router
-     - 56,339
-     - 911 after 28 min, 882 at 30% of the second, stopped
+     - one buffer; full route by the router, ``ECO_EXTRA_NETS=net31``
+     - 8
+     - 911 after the first iteration, 882 at 30% of the second; stopped
      - 28 min for the first iteration, 23.3 GB
    * - 16
-     - the same buffer, other wiring held
-     - 7 (2 on the buffer's pins, 5 over it)
-     - 52, 4, 0
-     - 139 s from the access points to the release, 7.5 GB
+     - one buffer; held routing, neighbour rule on every cell with a pin on
+       a rerouted net
+     - 274 (2 on the buffer's pins, 272 over their cells)
+     - 263, 13, 1, 0
+     - 318 s from the access points to the release, 9.5 GB
    * - 17
-     - ``ECO_HOLD_TARGET=20 ECO_HOLD_MARGIN=20``: 5,620 threshold-voltage
-       swaps, 57 faster capture flip-flops, 74 RVT loads, then 131 hold
-       buffers; neighbour rule on the changed cells only
-     - 535 (261 on changed pins, 274 over changed cells)
+     - 131 hold buffers; held routing, neighbour rule on the changed cells
+       only
+     - 535 (261 and 274)
      - 1,002, 105, 54, 6, then 6 in every later iteration; stopped in the
        16th
      - 3 min for the first iteration, 13.7 GB
    * - 18
      - as run 17, neighbour rule on every cell with a pin on a rerouted net
      - 2,011 (261 and 1,750)
-     - 3,851, 683, 397, 28, 15, 15; stopped in the seventh to keep memory
-       for run 15's detailed route
+     - 3,851, 683, 397, 28, 15, 15; stopped in the seventh when free
+       memory fell to 3 GB beside run 15's detailed route
      - 8 min for the second iteration, 17.2 GB
+   * - 19
+     - 131 hold buffers; full route by the router, stored access points
+       kept, ``ECO_EXTRA_NETS=net31``
+     - 535 (261 and 274) and ``net31``
+     - 2,719, 921; the third stopped at 70% with DRT-1231 on the D pin of
+       ``u_output/gen_half[0].gen_layer[1].gen_entry[3].word[31]``
+     - 26 and 27 min for the first two iterations, 25.0 GB
+   * - 21
+     - as run 19, stored access points cleared, no named net
+     - 535
+     - not finished when this record was written
+     - 
 
-Run 16 went on to the separate DRC check, which found 0 markers over the
-rerouted box, and to the bad input above. Slack after run 16's repair was
-unchanged at setup +43.6 ps (SS) and hold +2.0 ps (FF), on estimates for the
-new nets.
+A first version of run 16, with the neighbour rule on the changed cells only
+(7 nets), routed with 52, 4 and 0 markers in 139 s at 7.5 GB; its DRC check
+ran in the ECO's own session, so it only repeated the router's view.
+
+Run 16's DRC check in sessions of their own found 173 markers on
+``route.odb`` and 194 on ``eco.odb`` over the same box; 29 of the second are
+not in the first (25 corner spacing, 3 end-of-line keep-out, 1 end-of-line
+spacing), all between a rerouted net and a held one, and 8 of the first are
+gone. So the router does not count corner spacing against special wiring. A
+cleanup round was tried on it: the wires of the 508 nets within 0.5 um of the
+29 markers were taken off and routed again with the rest held. Its router
+markers went 1,495, 455, 356, 35, 29, 29, 28, 28, and it was stopped. Held
+routing stays an option (``ECO_HOLD_ROUTING``) for small changes, with the
+check against ``route.odb`` to catch what the router does not count; the
+cleanup round was not kept.
 
 The six markers that stayed in run 17 lie at one OA211x2 cell,
 ``u_sample_stage/_11205_``, between the M2 access of its pin C (net
 ``u_sample_stage/net3368``, 67 loads) and an M2 stub of ``_05465_`` on its
-pin B, 54 nm away. One of the two was held. The stage's neighbour rule, which
-reroutes nets whose M1 or M2 wiring lies within 36 nm of a changed cell, now
-applies to every cell with a pin on a rerouted net (run 18). In run 18 the
-same six markers remained, with nine more: three on ``net31`` alone and one
-against VSS (the D pin that gave DRT-1231 before), two clock leaf nets
-against VDD and a signal net, and one pair in ``u_output``. The cause of
-those was not found.
+pin B, 54 nm away. Run 18 rerouted both and kept the same six, with nine
+more: three on ``net31`` alone and one against VSS, two clock leaf nets
+against VDD and a signal net, and one pair in ``u_output``. Their cause was
+not found.
+
+DRT-1231 stopped every full-route ECO that kept the routing stage's stored
+access points and added cells (c39f4c0, 6405a8d, run 19), each time on a D pin
+of an unchanged ``u_output`` flip-flop. The held-routing runs, which cleared
+those access points first, never met it. Commit 62937c5 clears them before
+every ECO detailed route; run 21 tests that on the full route.
 
 Not done
 --------
 
-The buffer path is shown to converge to 0 markers for one buffer (run 16),
-not for a hold repair of 131 buffers (runs 17 and 18, 6 and 15 markers left).
-Neither reached fill, extraction or sign-off. Runs 17 and 18 were run in the
-same machine as run 15's detailed route, and run 18 was stopped when free
-memory fell to 3 GB. The held router finds access points only for the pins
-of the nets that it routes, so the access it chooses can differ from the full
-route's; whether that explains the markers at ``_11205_`` and ``net31`` was
-not checked.
+Adding cells has not been shown to route to 0 markers with the full route.
+Held routing converged for one buffer by the router's count, but
+its check then found 29 markers that the router had not counted, and it did
+not converge for 131 buffers. No buffer ECO reached fill, extraction or
+sign-off. Runs 17, 18, 19 and 21 shared the machine with other runs. Whether
+the held router's access points differ from the full route's, and whether
+that explains the markers at ``_11205_`` and ``net31``, was not checked.

@@ -210,3 +210,101 @@ cross an SRAM rest on its typical-only view and are estimates.
        ``scan_en`` net by ``repair_design``, its nets and ``net31``
        rerouted. No DRT-1231; 911 markers after the first detailed-route
        iteration (28 min, 23.3 GB), 882 at 30% of the second, stopped
+   * - 15
+     - cee4e39, 2026-12-24 22:43
+     - ``make signoff`` from an empty folder: GDS, views, sign-off, own
+       checks
+     - +45.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,691
+     - Clean run of one command, 3 h 10 min. SIGNOFF FAIL on ``rebuilt``
+       alone: the committed models (from run 13) differ from the rebuilt
+       ones in one pin capacitance each, because the route differs from run
+       12's (the netlist's generated names carry the checkout's path). Every
+       other check and every own check passed. Detailed route 20,408, 3,872,
+       2,929, 170, 12, 0 markers, 1 h 59 min, 24.8 GB
+       (`Clean sign-off <2026-12-25-clean-signoff.rst>`_)
+   * - 16
+     - uncommitted (held routing as the default; ``ECO_HOLD_ROUTING=1`` of 92dab21), 2026-12-24 23:14
+     - ECO trial on run 12's route (one buffer, held routing)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 274 nets routed with the rest held: 263, 13, 1, 0 markers in 318 s.
+       The check against ``route.odb`` then found 29 new markers, 25 of
+       them corner spacing (`ECO routing with held wiring
+       <2026-12-24-eco-held-routing.rst>`_)
+   * - 17
+     - uncommitted (held routing, neighbour rule of cee4e39), 2026-12-24 23:26
+     - ECO trial on run 12's route (131 hold buffers, held routing)
+     - 
+     - 
+     - +20.0 (estimate)
+     - 
+     - 6
+     - 
+     - 535 nets: 1,002, 105, 54, 6, 6; stopped in the 16th iteration
+   * - 18
+     - uncommitted (as run 16), 2026-12-24 23:43
+     - as run 17, wider neighbour rule
+     - 
+     - 
+     - +20.0 (estimate)
+     - 
+     - 15
+     - 
+     - 2,011 nets: 3,851, 683, 397, 28, 15, 15; stopped for memory
+   * - 19
+     - 92dab21, 2026-12-25 00:55
+     - ECO trial on run 12's route (131 hold buffers, full route)
+     - 
+     - 
+     - +20.0 (estimate)
+     - 
+     - 
+     - 
+     - Stored access points kept: 2,719, 921 markers, then DRT-1231 in
+       the third iteration
+   * - 20
+     - 93cbf06, 2026-12-25 01:56
+     - ECO, fill, GDS, views, sign-off, own checks on run 15's route
+     - +45.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,691
+     - Run 15 continued with its views as the committed models; make reran
+       the ECO stage (changed by content) onward, 83 loads made RVT, routing
+       kept. **SIGNOFF PASS**, 29 checks; own checks PASS
+       (`Clean sign-off <2026-12-25-clean-signoff.rst>`_)
+   * - 21
+     - 62937c5, 2026-12-25 02:11
+     - ECO trial on run 12's route (131 hold buffers, full route, stored
+       access points cleared)
+     - 
+     - 
+     - +20.0 (estimate)
+     - 
+     - 
+     - 
+     - 2,719 markers after the first iteration; not finished when this row
+       was written
+   * - 22
+     - 62937c5, 2026-12-25 02:12
+     - ECO, fill, GDS, views, sign-off, own checks on run 20's folder
+     - +45.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,691
+     - As run 20 at the commit that clears stored access points before an
+       ECO route. **SIGNOFF PASS**, 29 checks; own checks PASS. Release 1.1
+       database

@@ -102,3 +102,26 @@ registers, and the floorplan database was not beside it.
    FAIL  SRAM u_sample_stage/u_bank_2/u_macro lead at fast: clocked 39.3 ps before its 74 input registers, 45 to 75 ps required
 
 The outline rules have not been seen to fail.
+
+ECO DRC check
+-------------
+
+``flow/scripts/eco_check.sh`` runs the router's ``check_drc`` on
+``route.odb`` and on ``eco.odb`` over the box of the nets that a held-routing
+ECO routed again, each in an OpenROAD session of its own, and
+``flow/scripts/eco_compare.tcl`` fails on any marker of ``eco.odb`` that
+``route.odb`` does not have. It was seen to fail twice, on copies of run 12's
+routed database (`ECO routing with held wiring
+<2026-12-24-eco-held-routing.rst>`_):
+
+- ``make eco-check-bad-input`` (``flow/scripts/eco_check_bad_input.tcl``)
+  lays a VSS shape over the M2 segment of a signal net nearest the die's
+  centre, on run 16's ``eco.odb``, and runs the same check over a 6 um box:
+  7 markers (one short, six end-of-line keep-outs), so the script reported
+  PASS for the bad input.
+- On run 16's ``eco.odb`` itself, in earnest, the comparison found 29
+  markers that ``route.odb`` did not have and exited with an error.
+
+It has not been seen to pass on a held-routing ECO. On an ECO that kept the
+wiring, or one where the router routed every net, it checks nothing more and
+says so.
