@@ -57,10 +57,16 @@ four-state reset) are listed in the run record.
 ## Release
 
 Release 1.0 was commit 0a5e28b (tag v1.0), signed off on run 13's database.
-Release 1.1 (tag v1.1) is the commit that wrote this paragraph, with the
-database of run 22 (routed by run 15's `make signoff` at cee4e39, then ECO
-onward at 62937c5). The outcome of `signoff run signoff/gordes_ulc.toml
---release` on it is given in the next commit.
+Release 1.1 is commit 20bea3b (tag v1.1), with the database of run 22
+(routed by run 15's `make signoff` at cee4e39, then ECO onward at 62937c5,
+whose flow scripts equal 20bea3b's). On it, `signoff run
+signoff/gordes_ulc.toml --release -D flow=build/flow` gave **SIGNOFF PASS**:
+30 checks passed, including `rebuilt` (the hand-off views against the
+rebuilt ones) and `record` (`runs/signoff.csv` against the run), four had
+nothing to judge (frozen, antenna, levels, faults), and no pending row is
+open. A single `make signoff` of 20bea3b from an empty folder has not been
+run; run 15's, of cee4e39, failed only `rebuilt`, for the reason under Open
+items.
 
 ## Using it
 
