@@ -112,8 +112,9 @@ slew limit instead.
    * - 21
      - as run 19, stored access points cleared, no named net
      - 535
-     - not finished when this record was written
-     - 
+     - 2,719, 921; the third stopped at 70% with DRT-1231 on the same pin
+       as run 19
+     - 25 and 25 min for the first two iterations, 25.1 GB
 
 A first version of run 16, with the neighbour rule on the changed cells only
 (7 nets), routed with 52, 4 and 0 markers in 139 s at 7.5 GB; its DRC check
@@ -139,16 +140,20 @@ more: three on ``net31`` alone and one against VSS, two clock leaf nets
 against VDD and a signal net, and one pair in ``u_output``. Their cause was
 not found.
 
-DRT-1231 stopped every full-route ECO that kept the routing stage's stored
-access points and added cells (c39f4c0, 6405a8d, run 19), each time on a D pin
-of an unchanged ``u_output`` flip-flop. The held-routing runs, which cleared
-those access points first, never met it. Commit 62937c5 clears them before
-every ECO detailed route; run 21 tests that on the full route.
+DRT-1231 stopped every full-route ECO that added cells (c39f4c0, 6405a8d,
+runs 19 and 21), each time on a D pin of an unchanged ``u_output`` flip-flop.
+The held-routing runs, which cleared the stored access points first, never
+met it, so commit 62937c5 clears them before every ECO detailed route. Run 21
+refuted that as the cure: with them cleared, the full route stopped on the same
+pin at the same point as run 19, with the same marker counts before. The
+cause was not found. Naming the net to reroute (``ECO_EXTRA_NETS``, run 14)
+moved the error on in run 19 to another pin.
 
 Not done
 --------
 
-Adding cells has not been shown to route to 0 markers with the full route.
+Adding cells has not been shown to route to 0 markers with the full route:
+runs 19 and 21 stopped on DRT-1231.
 Held routing converged for one buffer by the router's count, but
 its check then found 29 markers that the router had not counted, and it did
 not converge for 131 buffers. No buffer ECO reached fill, extraction or

@@ -294,8 +294,8 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 
      - 
      - 
-     - 2,719 markers after the first iteration; not finished when this row
-       was written
+     - 2,719, 921 markers, then DRT-1231 on the same pin as run 19 in the
+       third iteration
    * - 22
      - 62937c5, 2026-12-25 02:12
      - ECO, fill, GDS, views, sign-off, own checks on run 20's folder

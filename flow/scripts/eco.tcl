@@ -377,10 +377,10 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 source flow/scripts/eco_hold.tcl
 set route_start [clock seconds]
 # The access points that the routing stage stored go first, so that the router finds access for every
-# pin afresh. Kept, they left pins of unchanged flip-flops with no access point in the full route
-# (DRT-1231 on run 12's database with c39f4c0, 6405a8d and in run 19), and with held routing the
-# router, which then finds access only for the pins of the nets that it routes, crashed while writing
-# its access points over them (odb::dbITerm::setAccessPoint). No run that cleared them met either.
+# pin afresh. With held routing, the router, which then finds access only for the pins of the nets that
+# it routes, crashed while writing its access points over them (odb::dbITerm::setAccessPoint). The full
+# route stopped with DRT-1231 on a flip-flop D pin of u_output in its third iteration both with them
+# kept (run 19) and cleared (run 21), so clearing them does not cure that.
 eco_clear_access_points
 if {$hold_routing} {
     set held [eco_hold_routing $reroute]

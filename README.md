@@ -111,6 +111,9 @@ only for `make model`.
 
 ## Open items
 
+- HEAD differs from release 1.1 in the flow only by a comment in
+  `flow/scripts/eco.tcl`, corrected after run 21; make would rerun the ECO
+  stage and what follows it on run 22's folder.
 - The flow gives Yosys the RTL by absolute path, and the netlist's `src`
   attributes and generated net names carry it (for example
   `csa_carry$func$/work/.../rtl/ulc_mac_lane.v:334$...`). A checkout at
@@ -122,10 +125,11 @@ only for `make model`.
   few pin capacitances, as run 15 did. Stripping the path from the netlist
   was not written or run.
 - ECO with added cells: adding cells with a full reroute has not been shown to reach 0 markers.
-  Run 19 (131 hold buffers, all nets rerouted by the router) stopped in its
-  third iteration with DRT-1231, like two earlier trials; commit 62937c5
-  clears the stored access points before the ECO route, and run 21 tries
-  that. Holding the unchanged wiring as special
+  Runs 19 and 21 (131 hold buffers, all nets rerouted by the router)
+  stopped in their third iteration with DRT-1231 on the D pin of an
+  unchanged `u_output` flip-flop, like two earlier trials, whether the
+  routing stage's stored access points were kept (19) or cleared (21, the
+  stage since 62937c5). The cause was not found. Holding the unchanged wiring as special
   nets (`ECO_HOLD_ROUTING=1`) routed one buffer in 318 s to 0 router
   markers, but a DRC check against the routed database then found 29 new
   markers (25 corner spacing) that the router does not count against special
