@@ -50,15 +50,19 @@ scan: $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place_summary.txt
 
-# Synthesis by ORFS, with the cell count by unit
+# Synthesis by ORFS, with the cell count by unit. Yosys reads the RTL by absolute path and writes that
+# path into src attributes and into the names of nets that it makes from functions, and the later
+# stages' order of work follows the names. The checkout's path is taken out of the netlist, so that a
+# checkout anywhere builds the same layout.
 $(call stamp,synth): $(RTL) $(FLOW_CONFIG) flow/config.mk flow/scripts/synth_state_encoding.tcl \
 	constraints/gordes_ulc.sdc constraints/common.sdc
-synth_settings = DONT_USE_CELLS=$(DONT_USE)
+synth_settings = DONT_USE_CELLS=$(DONT_USE) NETLIST_PATHS=relative-to-checkout
 $(FLOW_DIR)/synth.v: $(call stamp,synth)
 	mkdir -p $(FLOW_DIR)
 	rm -rf $(FLOW_DIR)/orfs
 	$(ORFS) do-yosys-canonicalize do-yosys
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	sed 's#$(CURDIR)/##g' $(ORFS_RESULTS)/1_2_yosys.v > $@
+	! grep -q -F '$(CURDIR)/' $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
 
 # Libraries and views of both corners, as the ORFS settings give them

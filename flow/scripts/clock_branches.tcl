@@ -178,7 +178,7 @@ proc delay_sink {name iterm master count} {
 proc make_branch {name sinks leaf_master x y} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "${name}_driver"]
+    set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$::clock_vt] "${name}_driver"]
     set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] "${name}_leaf"]
     set trunk [odb::dbNet_create $block "${name}_trunk"]
     set net [odb::dbNet_create $block $name]

@@ -135,11 +135,11 @@ proc build_trunk {port} {
     # the centres of its halves. Each half buffer drives the four taps of its half.
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set root [trunk_buffer ${port}_trunk_root BUFx16f_ASAP7_75t_L $port_net $port_x [expr {$uy - 2.0}]]
-    set center [trunk_buffer ${port}_trunk_center BUFx16f_ASAP7_75t_L $root [expr {$lx + $width / 2.0}] $center_y]
+    set root [trunk_buffer ${port}_trunk_root BUFx16f_ASAP7_75t_$::clock_vt $port_net $port_x [expr {$uy - 2.0}]]
+    set center [trunk_buffer ${port}_trunk_center BUFx16f_ASAP7_75t_$::clock_vt $root [expr {$lx + $width / 2.0}] $center_y]
     set taps {}
     foreach half {0 1} {
-        set half_net [trunk_buffer ${port}_trunk_half_$half BUFx16f_ASAP7_75t_L $center \
+        set half_net [trunk_buffer ${port}_trunk_half_$half BUFx16f_ASAP7_75t_$::clock_vt $center \
             [expr {$lx + (2 * $half + 1) * $width / 4.0}] $center_y]
         foreach offset {0 1} {
             set column [expr {2 * $half + $offset}]
@@ -156,7 +156,7 @@ proc build_trunk {port} {
                     set sum_y [expr {$sum_y + $y}]
                 }
                 set count [llength [dict get $sinks $region]]
-                set tap [trunk_buffer ${port}_tap_${column}_$row BUFx16f_ASAP7_75t_L $half_net \
+                set tap [trunk_buffer ${port}_tap_${column}_$row BUFx16f_ASAP7_75t_$::clock_vt $half_net \
                     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
                 foreach iterm [dict get $sinks $region] {
                     $iterm disconnect

@@ -12,13 +12,19 @@ set reports $flow_dir/reports
 file mkdir $reports
 source flow/scripts/clock_arrival.tcl
 
+# The clock tree's buffers, delay buffers and gates are SLVT. Against LVT, at the clock tree stage on
+# run 15's placement, the mean insertion at SS fell from 353.7 to 301.2 ps, and hold buffers after
+# global route repair from 2,200 to 2,031, with setup on global routes at -0.7 ps against +4.7 ps (runs
+# 23 and 24). Its 1,837 clock cells took the SLVT share at that stage from 23.6% to 27.2% (32% allowed).
+set ::clock_vt SL
+
 # Estimate clock wires as M5. The platform's clock figure of 51 ohm/um is nearly three times M5's and
 # sizes the tree for wires that it never gets.
 set_wire_rc -clock -layer M5
 
-# Upsize the clock gates to ICGx4 in LVT, the flavour of the flip-flops and clock buffers. The RTL's
-# ICGx1 in RVT drives its branch so slowly that gated branches arrive up to 60 ps apart.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+# Upsize the clock gates to ICGx4 in the clock buffers' flavour. The RTL's ICGx1 in RVT drives its
+# branch so slowly that gated branches arrive up to 60 ps apart.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$::clock_vt]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -26,7 +32,7 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-puts "Clock tree: [llength $gates] clock gates upsized to ICGx4_ASAP7_75t_L"
+puts "Clock tree: [llength $gates] clock gates upsized to ICGx4_ASAP7_75t_$::clock_vt"
 
 # Give a gate whose registers lie in several regions of the trunk a copy in each
 source flow/scripts/clock_trunk.tcl
@@ -74,8 +80,8 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # Build the core_clk trunk, then the trees below its taps, below every clock gate and of hclk. The
-# tree takes BUFx8 and BUFx12f in LVT, which drive the 40 um clusters with sharp edges and keep the
-# tree out of the SLVT budget. The clock gates form the builder's macro tree within each region.
+# tree takes BUFx8 and BUFx12f, which drive the 40 um clusters with sharp edges. The clock gates form
+# the builder's macro tree within each region.
 set tap_nets [build_trunk core_clk]
 detailed_placement
 set tree_nets [lmap net $tap_nets {$net getName}]
@@ -85,8 +91,8 @@ foreach gate $gates {
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis \
     -clk_nets [join $tree_nets " "] \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_$::clock_vt \
+    -buf_list [list BUFx8_ASAP7_75t_$::clock_vt BUFx12f_ASAP7_75t_$::clock_vt] \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
@@ -116,7 +122,7 @@ close $taps_report
 # group (a gate, or a leaf of the free tree) is judged by the centre of its registers' arrivals at SS.
 set balance_tolerance 25.0
 set early_limit 40.0
-set delay_master BUFx4f_ASAP7_75t_L
+set delay_master BUFx4f_ASAP7_75t_$::clock_vt
 set stage_delay 20.0
 set groups {}
 foreach gate $gates {
@@ -234,7 +240,7 @@ dict for {name iterms} $macro_pins {
     }
     set y [expr {min(round($pin_y), [[$block getCoreArea] yMax] - round(1.0 * $dbu))}]
     set branch_name "sram_clk_[dict size $branches]"
-    set driver [make_branch $branch_name $iterms BUFx12f_ASAP7_75t_L $x $y]
+    set driver [make_branch $branch_name $iterms BUFx12f_ASAP7_75t_$::clock_vt $x $y]
     dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] \
         target [expr {[mean $launch] - $sram_lead}] launch $launch_pins lead $sram_lead]
     lappend sram_report [list $name [mean $launch] $branch_name]
@@ -271,7 +277,7 @@ dict for {net_name iterms} $late {
         set sum_y [expr {$sum_y + $y}]
     }
     set branch_name "port_clk_[dict size $branches]"
-    set driver [make_branch $branch_name $iterms BUFx8_ASAP7_75t_L \
+    set driver [make_branch $branch_name $iterms BUFx8_ASAP7_75t_$::clock_vt \
         [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
     dict set branches $branch_name [dict create driver $driver pin [db_pin [lindex $iterms 0]] target $mean_arrival]
     puts "Clock tree: [llength $iterms] port registers of $net_name move to $branch_name"

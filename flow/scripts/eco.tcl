@@ -261,7 +261,8 @@ foreach inst $changed {
 }
 set pin_nets [dict size $reroute]
 
-# Take them off every other net whose M1 or M2 wiring lies over a changed cell as well, because kept
+# With the other nets' wiring kept (ECO_KEEP_ROUTING or ECO_HOLD_ROUTING), take the wires off every
+# other net whose M1 or M2 wiring lies over a changed cell as well, because kept
 # M2 wires across a new buffer's pins left router markers that no iteration removed (run 7). With held
 # routing (ECO_HOLD_ROUTING), cells with a pin on a rerouted net count too: a held M2 access stub beside
 # such a pin left 6 markers at that net's far end (run 17). Boxes are widened by twice the M2 spacing,
@@ -288,6 +289,7 @@ foreach inst $changed {
     dict set covered [$inst getName] 1
 }
 set hold_routing [info exists ::env(ECO_HOLD_ROUTING)]
+set keep_routing [expr {$hold_routing || [info exists ::env(ECO_KEEP_ROUTING)]}]
 dict for {name net} [expr {$hold_routing ? $reroute : {}}] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -302,7 +304,7 @@ dict for {name net} [expr {$hold_routing ? $reroute : {}}] {
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
+foreach net [expr {$keep_routing ? [$block getNets] : {}}] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [dict exists $reroute [$net getName]]} continue
     set over 0
@@ -342,8 +344,9 @@ foreach net [$block getNets] {
         dict set reroute [$net getName] $net
     }
 }
-# Take the wires off the nets that ECO_EXTRA_NETS names too (comma-separated). A pin that DRT-1231 reports
-# without an access point lies on a net that the stage left routed, and rerouting that net clears it.
+# Take the wires off the nets that ECO_EXTRA_NETS names too (comma-separated), where the other nets keep
+# their wiring. A pin that DRT-1231 reports without an access point lies on a net that the stage left
+# routed; naming it moved the stop to another such pin (run 19).
 if {[info exists ::env(ECO_EXTRA_NETS)]} {
     foreach extra [split $::env(ECO_EXTRA_NETS) ","] {
         set net [$block findNet $extra]
@@ -353,13 +356,23 @@ if {[info exists ::env(ECO_EXTRA_NETS)]} {
         dict set reroute $extra $net
     }
 }
+# By default every signal net is routed again from its guides, the incremental global route's for the
+# changed nets and the routing stage's for the rest. The router works over the whole die whether the
+# other nets keep their wiring or not (run 14), and with their wiring kept (ECO_KEEP_ROUTING) it
+# stopped with DRT-1231 on pins of nets that the ECO had not touched (runs 19 and 21).
+if {!$keep_routing} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set reroute [$net getName] $net
+    }
+}
 dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-note [format "ECO: %d nets on changed pins and %d nets over their cells routed again" \
+note [format "ECO: %d nets on changed pins and %d other nets routed again" \
     $pin_nets [expr {[dict size $reroute] - $pin_nets}]]
 
 # Measure after the repair, with estimates on the new nets
@@ -367,12 +380,12 @@ lassign [worst_slacks] setup_after hold_slow_after hold_fast_after
 note [format "After the repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_after $hold_slow_after $hold_fast_after]
 
-# Route the changed nets again. By default the detailed router routes every net from its guides,
-# starting from the wiring that is left, as it does with any regular net that it reads (run 14: a full
-# route in time and memory). With ECO_HOLD_ROUTING set, the wiring of every other net is held as special
-# wiring, so that the router routes only the changed nets (flow/scripts/eco_hold.tcl). That took
-# minutes, but the router does not count corner spacing against held wiring: the check of
-# flow/scripts/eco_check.sh then finds markers that the routed database did not have (run 16).
+# Route again. The detailed router routes every regular net from its guides, starting from whatever
+# wiring is left, as it does with any regular net that it reads (run 14: a full route in time and
+# memory). With ECO_HOLD_ROUTING set, the wiring of every other net is held as special wiring, so that
+# the router routes only the changed nets (flow/scripts/eco_hold.tcl). That took minutes, but the
+# router does not count corner spacing against held wiring: the check of flow/scripts/eco_check.sh then
+# finds markers that the routed database did not have (run 16).
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 source flow/scripts/eco_hold.tcl
 set route_start [clock seconds]

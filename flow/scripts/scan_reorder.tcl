@@ -2,8 +2,11 @@
 
 # Each chain keeps its flip-flops and its last one, which placement checked against synchronizer first
 # stages, and is reordered so that consecutive flip-flops share the buffer or gate that clocks them.
-# Links inside a group see almost no clock skew, so shift needs few hold buffers. Sourced by cts.tcl
-# once the tree is built.
+# Links inside a group see almost no clock skew. The groups follow one another from the latest clock
+# arrival at FF to the earliest, so that a link between groups launches no more than the window
+# (scan_window, ps) before it captures: its clock skew then helps hold rather than costing hold
+# buffers. Within that window the nearest group comes next. Sourced by cts.tcl once the tree is built,
+# with the clocks propagated.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +41,37 @@ proc nearest_order {items start} {
     return $order
 }
 
+# Groups in order of falling clock arrival: from the remaining groups that arrive within the window of
+# the latest remaining one, the nearest to the point comes next. Items are a dict of key and
+# {x y arrival}.
+proc arrival_order {items start window} {
+    set order {}
+    set here $start
+    while {[dict size $items]} {
+        set latest ""
+        dict for {key item} $items {
+            set arrival [lindex $item 2]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        set best ""
+        set best_distance 0
+        dict for {key item} $items {
+            if {[lindex $item 2] < $latest - $window} continue
+            set distance [manhattan $here $item]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $key
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        set here [lrange [dict get $items $best] 0 1]
+        dict unset items $best
+    }
+    return $order
+}
+
 proc clock_group {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -67,8 +101,18 @@ foreach line [split [read $chain_file] "\n"] {
 }
 close $chain_file
 
+# Clock of each chain, from the header
+set chain_clocks {}
+foreach line $header {
+    regexp {^chain (\d+) \S+ \S+ (\S+) } $line -> chain_index chain_clock
+    dict set chain_clocks $chain_index $chain_clock
+}
+set scan_window 8.0
+
 set total_links 0
 set total_shared 0
+set total_late 0
+set worst_late 0.0
 dict for {index chain} $members {
     set first [lindex $chain 0]
     set last [lindex $chain end]
@@ -76,6 +120,7 @@ dict for {index chain} $members {
 
     # Order the groups from the scan input, then the flip-flops inside each group
     set groups {}
+    set arrivals {}
     foreach inst [lrange $chain 0 end-1] {
         dict lappend groups [clock_group $inst] $inst
     }
@@ -88,11 +133,25 @@ dict for {index chain} $members {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        dict set centers $group [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+        set clock_pin [sta::find_pin "[[lindex $insts 0] getName]/CLK"]
+        set arrival [clock_arrival $clock_pin fast [dict get $chain_clocks $index]]
+        if {$arrival eq ""} {
+            error "scan_reorder: no clock arrival at [get_full_name $clock_pin]"
+        }
+        dict set arrivals $group $arrival
+        dict set centers $group [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] \
+            $arrival]
     }
     set here [inst_center $first]
     set order {}
-    foreach group [nearest_order $centers $here] {
+    set previous_arrival ""
+    foreach group [arrival_order $centers $here $scan_window] {
+        set arrival [dict get $arrivals $group]
+        if {$previous_arrival ne "" && $arrival > $previous_arrival} {
+            incr total_late
+            set worst_late [expr {max($worst_late, $arrival - $previous_arrival)}]
+        }
+        set previous_arrival $arrival
         set items {}
         foreach inst [dict get $groups $group] {
             dict set items $inst [inst_center $inst]
@@ -158,6 +217,8 @@ dict for {index chain} $members {
         $index [llength $order] [expr {[dict size $groups] + 1}] $shared [expr {[llength $order] - 1}]]
 }
 puts [format "Scan reorder: %d of %d links inside a clock group" $total_shared $total_links]
+puts [format "Scan reorder: %d links between groups capture later than they launch, by at most %.1f ps at FF" \
+    $total_late $worst_late]
 
 # Write the chain list again
 set report [open $flow_dir/scan_chains.txt w]
