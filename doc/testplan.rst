@@ -303,8 +303,12 @@ What is not covered
   0x7FFFFFFD by a simulator deposit inside ``ulc_registers`` and drives real
   events through the carry into bit 31 and saturation. The mutants check of
   the sign-off command runs the top-level bench only, so the mutant of bit 31
-  still survives there. A clear in the same cycle as an increment is not
-  aimed at.
+  still survives there. The top-level bench cannot preload a counter, because
+  it drives the block through its ports alone, and the mutants check
+  simulates a flattened netlist in which the counter registers have no
+  names. A copy of the bench with such a preload failed the design check
+  (the bench reaches inside the design) and could not be built by the
+  mutants check. A clear in the same cycle as an increment is not aimed at.
 * Reserved register bits are not checked, because the interface document
   does not give their read value.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this
