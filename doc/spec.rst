@@ -326,6 +326,12 @@ stay within one clock domain, so no lockup latch is needed. No chain ends on a
 synchronizer's first stage. Clock gating uses ``ulc_clock_gate`` instances in
 the RTL, with their test enable on ``scan_en``.
 
+Once the clock tree is built, each chain is ordered again by clock group (the
+gate or leaf buffer that clocks a flip-flop). The groups are taken from the
+latest clock arrival at FF to the earliest, the nearest group within 8 ps of
+the latest one left coming next, so a link between groups captures at most
+8 ps after it launches and its skew helps hold.
+
 Macros
 ------
 
@@ -436,7 +442,9 @@ The core clock enters at the north edge. A buffer under the port drives a
 trunk to the core's centre, and from there an H-tree reaches eight taps, one
 for each region of a 4 x 2 grid over the core (about 61 x 61 um each). The
 trunk is four BUFx16f stages (root, centre, the centres of the two halves, and
-the taps), and each wire between them is at most about 80 um. Every tap sits
+the taps), and each wire between them is at most about 80 um. Every buffer
+and clock gate of the tree is SLVT, which takes about 50 ps off the mean
+insertion at SS against LVT. Every tap sits
 at the centre of the sinks of its region, so the taps see the clock within a
 few picoseconds of each other. Below each tap, the tree builder builds the
 region's tree to its registers and clock gates, and a tree below every clock
@@ -481,10 +489,10 @@ these limits:
        run reached 83.7 ps there, so the stage keeps 15 ps of margin
 
 The insertion follows from the stages on the slowest path: four trunk
-buffers (about 175 ps at SS), two or three levels of the region's tree, the
-clock gate and two or three levels below it, each buffer about 25 ps at SS.
-That gives 330 to 400 ps, so the 400 ps limit leaves little room, and a gate
-that needs one more level than the others is the first to exceed it.
+buffers (about 155 ps at SS to the taps), two or three levels of the region's
+tree, the clock gate and two or three levels below it, each about 20 to 25 ps
+at SS. That gives 270 to 350 ps, and a gate that needs one more level than
+the others is the first to approach the 400 ps limit.
 
 Timing budget
 -------------

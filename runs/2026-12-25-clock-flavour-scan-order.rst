@@ -130,6 +130,47 @@ read at FF in run 24, the four trunk levels take 112 to 138 ps of the
 insertion. About 460 of run 24's buffers (252 ahead of port input buffers and
 209 on data inputs fed by ports) come from the port budgets, not from the tree.
 
+Scan window
+-----------
+
+Run 26 repeated run 24 with a window of 0 ps, so that every chain takes its
+groups in falling order of arrival, on a copy of run 15's placement and with
+uncommitted scripts equal to d4749f7 but for the window. The length of the
+chains is the sum of the distances between consecutive flip-flops on the
+placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of the groups
+     - Chain length
+     - Hold buffers, clock tree stage
+     - Hold buffers after global route
+     - Setup at SS on global routes
+   * - As stitched at placement
+     - 40,778 um
+     - 
+     - 
+     - 
+   * - Nearest first (run 15)
+     - 36,231 um
+     - 1,927
+     - 2,387
+     - +4.9 ps
+   * - 8 ps window (run 24, d4749f7)
+     - 38,473 um
+     - 1,623
+     - 2,031
+     - -0.7 ps
+   * - 0 ps window (run 26)
+     - 66,930 um
+     - 1,199
+     - 1,504
+     - +0.7 ps
+
+The 0 ps window saves 527 hold buffers for 28.5 mm more scan wiring. It was
+not taken, and a window between 0 and 8 ps was not tried.
+
 Not checked
 -----------
 

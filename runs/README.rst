@@ -308,3 +308,38 @@ cross an SRAM rest on its typical-only view and are estimates.
      - As run 20 at the commit that clears stored access points before an
        ECO route. **SIGNOFF PASS**, 29 checks; own checks PASS. Release 1.1
        database
+   * - 23
+     - uncommitted (d4749f7 with LVT clocks), 2026-12-25 04:10
+     - clock tree and global route on run 15's placement
+     - +4.7
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+     - Scan chains ordered by clock arrival, LVT tree: 1,795 hold
+       buffers at the clock tree stage, 2,200 after global route
+       (`Clock flavour and scan order <2026-12-25-clock-flavour-scan-order.rst>`_)
+   * - 24
+     - uncommitted (as d4749f7), 2026-12-25 04:10
+     - clock tree and global route on run 15's placement
+     - -0.7
+     - -1.3
+     - +15.0
+     - 0
+     - 
+     - 
+     - As run 23 with the tree in SLVT: core_clk 271.7 to 341.2 ps at SS
+       at the clock tree stage, 1,623 and 2,031 hold buffers; taken into
+       d4749f7
+   * - 26
+     - uncommitted (d4749f7 with a 0 ps scan window), 2026-12-25 05:30
+     - clock tree and global route on run 15's placement
+     - +0.7
+     - 0
+     - +14.8
+     - 0
+     - 
+     - 
+     - Every chain in falling order of clock arrival: 1,199 and 1,504 hold
+       buffers, 66,930 um of scan chain against 38,473 um; not taken

@@ -79,7 +79,7 @@ only for `make model`.
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, then synthesis through placement, the floorplan and scan rules (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and chain stitching into `build/flow` |
-| `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database (`ECO_HOLD_ROUTING=1` holds the unchanged wiring), fill and GDS |
+| `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database (where it adds cells, every net is routed again from its guides; `ECO_KEEP_ROUTING=1` keeps the other nets' wiring and `ECO_HOLD_ROUTING=1` holds it as special wiring), fill and GDS |
 | `make eco-check-bad-input` | The ECO stage's DRC check on a database with a short laid in, which must report it |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC (see `doc/integration.rst`) |
 | `make views-compare` | The Liberty models' arcs and clock insertion beside the block's own extracted timing |
@@ -155,8 +155,11 @@ only for `make model`.
   sign-off figures that were compared (IR drop, power, clock edges) but
   whose clock means were not read again.
 - Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
-  read-only event counters. The unit bench `tests/counter_wrap` reaches it
-  through a simulator deposit, which the top-level bench may not use.
+  read-only event counters, which needs 2^31 events. The unit bench
+  `tests/counter_wrap` reaches it through a simulator deposit. The top-level
+  bench drives the block through its ports alone, as the sign-off command
+  requires, and the mutants check simulates a flattened netlist in which the
+  counter registers have no names, so a preload there fails both checks.
 - Six lanes give 57,307 cells and 256 cycles a PRB, seven 63,660 cells and
   224 cycles a PRB. Both are simulated (`make lanes6`, `make lanes7`), and
   only five are implemented.
