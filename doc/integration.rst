@@ -173,8 +173,8 @@ one connection does this:
 The block's static IR drop is limited to 3% of the supply on each rail (the
 specification's limit), with 3 mW for each SRAM macro. Sign-off measures it
 with ideal supplies on all of the block's M7 pin shapes (69 for VDD and 69 for
-VSS), which stands for an M8 grid that lands on every M7 strap. Run 13 gave
-1.88% on VDD and 1.70% on VSS at the workload's power of 81.2 mW. A coarser M8 grid over the block raises the block's share,
+VSS), which stands for an M8 grid that lands on every M7 strap. Run 25 gave
+1.88% on VDD and 1.70% on VSS at the workload's power of 82.0 mW. A coarser M8 grid over the block raises the block's share,
 and that case has not been analysed.
 The drops of the two levels add, so your grid's drop from the bumps to
 those crossings must stay within the SoC's limit less the block's 3%.
@@ -207,9 +207,10 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 13
-the mean arrival at the registers was 304.6 ps at SS, 231.5 ps at TT and
-190.8 ps at FF for ``core_clk``, and 74.7, 53.8 and 42.6 ps for ``hclk``. Do not add the block's latency again with ``set_clock_latency``.
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 25
+the mean arrival at the registers was 279.8 ps at SS and 188.7 ps at FF for
+``core_clk``, and 71.3 and 42.9 ps for ``hclk`` (the own clock report on
+extracted wires, which does not time TT). Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, and the port registers are held near that mean. Deliver the edge
@@ -282,7 +283,7 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 20, whose views are the committed models, gave
+beside the block's own timing. Run 25, whose views are the committed models, gave
 these figures, in ps and with 4 fF
 on the outputs:
 
@@ -308,142 +309,142 @@ on the outputs:
      - Block, 5% derate
    * - ``s_sample_tdata[0]``
      - Setup to ``core_clk``
-     - -104.8
-     - -104.8
-     - -83.0
-     - -95.8
-     - -95.8
-     - -83.4
+     - -67.1
+     - -67.1
+     - -47.2
+     - -86.0
+     - -86.0
+     - -74.1
    * - ``s_sample_tdata[0]``
      - Hold to ``core_clk``
-     - 155.5
-     - 155.5
-     - 176.9
-     - 122.3
-     - 122.3
-     - 135.2
+     - 114.9
+     - 114.9
+     - 134.3
+     - 111.4
+     - 111.4
+     - 123.8
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -91.7
-     - -91.7
-     - -70.6
-     - -83.1
-     - -83.1
-     - -70.7
+     - -32.3
+     - -32.3
+     - -14.1
+     - -56.8
+     - -56.8
+     - -45.6
    * - ``s_desc_tvalid``
      - Hold to ``core_clk``
-     - 163.5
-     - 163.5
-     - 184.1
-     - 112.6
-     - 112.6
-     - 125.2
+     - 100.0
+     - 100.0
+     - 117.6
+     - 83.5
+     - 83.5
+     - 94.8
    * - ``hwdata[0]``
      - Setup to ``hclk``
-     - 46.9
-     - 46.9
-     - 53.0
-     - 14.7
-     - 14.7
-     - 18.0
+     - 53.9
+     - 53.9
+     - 59.7
+     - 17.0
+     - 17.0
+     - 20.2
    * - ``hwdata[0]``
      - Hold to ``hclk``
-     - -15.7
-     - -15.7
-     - -9.4
-     - 3.9
-     - 3.9
-     - 7.4
+     - -24.0
+     - -24.0
+     - -18.0
+     - 1.2
+     - 1.2
+     - 4.5
    * - ``m_layer_tdata[0]``
      - Clock to output, late
-     - 432.4
-     - 421.6
-     - 442.7
-     - 258.3
-     - 253.4
-     - 266.1
+     - 379.3
+     - 368.4
+     - 386.9
+     - 238.2
+     - 233.3
+     - 245.0
    * - ``m_layer_tdata[0]``
      - Clock to output, early
-     - 429.8
-     - 393.9
-     - 374.2
-     - 258.1
-     - 239.2
-     - 227.3
+     - 376.5
+     - 345.4
+     - 328.1
+     - 237.9
+     - 220.6
+     - 209.6
    * - ``s_sample_tready``
      - Clock to output, late
-     - 482.5
-     - 470.8
-     - 494.4
-     - 281.5
-     - 276.2
-     - 290.0
+     - 446.5
+     - 434.8
+     - 456.6
+     - 272.7
+     - 267.4
+     - 280.8
    * - ``s_sample_tready``
      - Clock to output, early
-     - 473.1
-     - 441.1
-     - 419.0
-     - 279.0
-     - 262.0
-     - 248.9
+     - 437.1
+     - 407.2
+     - 386.9
+     - 270.3
+     - 254.1
+     - 241.4
    * - ``hrdata[0]``
      - Clock to output, late
-     - 181.3
-     - 170.3
-     - 178.8
-     - 97.6
-     - 92.6
-     - 97.3
+     - 172.4
+     - 161.4
+     - 169.5
+     - 94.7
+     - 89.7
+     - 94.2
    * - ``hrdata[0]``
      - Clock to output, early
-     - 179.0
-     - 157.6
-     - 149.7
-     - 97.4
-     - 86.8
-     - 82.5
+     - 170.1
+     - 150.0
+     - 142.5
+     - 94.4
+     - 84.3
+     - 80.1
    * - ``core_clk``
      - Insertion, early
-     - 170.0
-     - 170.0
-     - 161.5
-     - 107.9
-     - 107.9
-     - 102.5
+     - 138.5
+     - 138.5
+     - 131.6
+     - 95.2
+     - 95.2
+     - 90.4
    * - ``core_clk``
      - Insertion, late
-     - 354.8
-     - 354.8
-     - 372.5
-     - 225.2
-     - 225.2
-     - 236.5
+     - 299.9
+     - 299.9
+     - 314.8
+     - 209.7
+     - 209.7
+     - 220.2
    * - ``hclk``
      - Insertion, early
-     - 46.9
-     - 46.9
-     - 44.6
-     - 30.1
-     - 30.1
-     - 28.6
+     - 40.1
+     - 40.1
+     - 38.1
+     - 27.8
+     - 27.8
+     - 26.4
    * - ``hclk``
      - Insertion, late
-     - 57.1
-     - 57.1
-     - 60.0
-     - 36.9
-     - 36.9
-     - 38.7
+     - 49.0
+     - 49.0
+     - 51.4
+     - 34.3
+     - 34.3
+     - 36.1
 
 Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 20 it lay up to 39.8 ps (SS)
-and 21.1 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
+arrival comes sooner: over every output of run 25 it lay up to 35.3 ps (SS)
+and 19.6 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
-by up to 21.4 ps (SS) and 12.9 ps (FF), and the early clock-to-output falls
-by up to 55.6 ps and 30.8 ps. Keep these margins on hold at the block's
+by up to 19.4 ps (SS) and 12.4 ps (FF), and the early clock-to-output falls
+by up to 50.2 ps and 28.9 ps. Keep these margins on hold at the block's
 ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
 from its pins, or time those paths flat from the block's netlist and SPEF.
 
@@ -506,7 +507,7 @@ analysis (``constraints/func.sdc`` and ``constraints/shift.sdc``).
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
-balanced, and chain 7 holds the ``hclk`` flip-flops. In run 13 chains 0 to 6
+balanced, and chain 7 holds the ``hclk`` flip-flops. In run 25 chains 0 to 6
 hold 1,355 or 1,356 flip-flops each (9,489 in all) and chain 7 holds 88.
 Chains 0, 2 and 4 invert. Each chain stays in one
 clock domain and has no lockup latch, so where you join chains of different
@@ -523,10 +524,10 @@ analysis in your functional mode.
 Power at the workload
 ---------------------
 
-Sign-off gives 81.2 mW at TT on the bench's sustained workload in run 13, of
+Sign-off gives 82.0 mW at TT on the bench's sustained workload in run 25, of
 which 55.2 mW is the nine SRAM macros (from their Liberty and the
-specification's 3 mW for each), 6.2 mW the clock
-network and 1.3 mW leakage. The activity comes from a simulation without
+specification's 3 mW for each), 7.0 mW the clock
+network and 1.4 mW leakage. The activity comes from a simulation without
 cell delays, so glitch power is not included, and the SRAM figures are
 estimates.
 

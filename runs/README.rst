@@ -332,6 +332,21 @@ cross an SRAM rest on its typical-only view and are estimates.
      - As run 23 with the tree in SLVT: core_clk 271.7 to 341.2 ps at SS
        at the clock tree stage, 1,623 and 2,031 hold buffers; taken into
        d4749f7
+   * - 25
+     - d4749f7, 2026-12-25 04:42
+     - ``make signoff`` in a new checkout, end to end
+     - +30.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 8,666
+     - Sign-off setup +75.4 ps (func, SS). Path-free netlist, SLVT tree,
+       scan by clock arrival. Detailed
+       route 20,681, 3,748, 2,880, 195, 47, 6, 5, 5, 0 (138 min, 24.5 GB).
+       SIGNOFF FAIL on ``rebuilt`` alone (run 15's models); own clock
+       report fails two SRAM leads at FF (42.0 and 33.9 ps)
+       (`Clean sign-off of the path-free flow <2026-12-25-path-free-signoff.rst>`_)
    * - 26
      - uncommitted (d4749f7 with a 0 ps scan window), 2026-12-25 05:30
      - clock tree and global route on run 15's placement
@@ -343,3 +358,14 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 
      - Every chain in falling order of clock arrival: 1,199 and 1,504 hold
        buffers, 66,930 um of scan chain against 38,473 um; not taken
+   * - 28
+     - dc0475c, 2026-12-25 07:59
+     - sign-off on run 25's folder with its views committed
+     - +30.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 8,666
+     - Nothing rebuilt by make. **SIGNOFF PASS**, 29 checks; own checks not
+       run again (run 25's stand)

@@ -7,52 +7,45 @@ every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
 five MAC lanes, nine SRAM macros and about 52,000 cells.
 
-![Final layout of run 13](runs/layout.png)
+![Final layout of run 25](runs/layout.png)
 
-The picture is the final database of run 13, drawn by
+The picture is the final database of run 25, drawn by
 `flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
-unit and lane, the clock tree, and signal wires by layer. Run 15's clock tree
-and global-route reports equal run 12's (and so run 13's); its detailed route
-differs in detail, and runs 20 and 22 carry run 15's route.
+unit and lane, the clock tree, and signal wires by layer.
 
-**Status.** Run 15 was one `make signoff` of commit cee4e39 from an empty
-build folder, 3 h 10 min end to end: synthesis, placement, the clock trunk,
-routing, the ECO stage, fill, GDS, the views, `signoff run --record` and the
-own checks. It did not give SIGNOFF PASS: every own check passed, and every
-sign-off check but `rebuilt`,
-which found the committed hand-off models (written from run 13) one pin
-capacitance off the rebuilt ones. The route differs from run 12's because the
-netlist's generated names carry the checkout's path (see Open items). Commit
-93cbf06 took run 15's views into `handoff/` and its figures into
-`runs/signoff.csv`. Run 20 continued run 15's build folder at 93cbf06, where
-make reran only the ECO stage (changed by content) and what follows it:
-**SIGNOFF PASS**, 29 checks, with an empty pending list, and every own check
-passed. Run 22 continued run 20's folder at 62937c5, whose ECO stage clears
-the stored access points before an ECO route, and again reran only the ECO
-stage and what follows it: **SIGNOFF PASS**, 29 checks, and every own check
-passed.
-The [clean sign-off record](runs/2026-12-25-clean-signoff.rst) has runs 15,
-20 and 22.
+**Status.** The block is signed off as release 1.1 (below), not at HEAD.
+Run 25 was one `make signoff` of commit d4749f7 in a new checkout with an
+empty build folder, 3 h 13 min end to end. Its flow takes the checkout's path
+out of the netlist, builds the clock tree in SLVT and orders the scan chains
+by clock arrival. It did not give SIGNOFF PASS. Every sign-off check passed
+but `rebuilt`, whose committed models were still those of run 15's LVT tree,
+and every own check passed but the clock report, which found the SRAM leads
+of weight banks 0 and 1 at 42.0 and 33.9 ps at FF against the
+specification's 45 to 75 ps. Commit dc0475c took run 25's views into
+`handoff/` and its figures into `runs/signoff.csv`, and run 28 (`signoff run
+--record` on run 25's folder at dc0475c, with nothing rebuilt by make) gave
+**SIGNOFF PASS**, 29 checks. The clock report's two misses stand on that
+database. See the [record of run 25](runs/2026-12-25-path-free-signoff.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 15 and 20, bench |
-| Core clock | 1.0 GHz at SS, both modes | setup +45.8 ps (func, SS), +415.7 ps (shift, SS) | 15 and 20, sign-off |
-| Hold | met at every corner | +3.6 ps at FF, +16.2 ps at SS | 15 and 20, sign-off |
-| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 299.4 to 369.3 ps at SS (39.1 ps from the mean), 183.5 to 232.1 ps at FF, SRAM leads 55.0 to 72.4 ps | 15, own clock report |
-| Clock edges | 60 ps at TT (sign-off) | 30.9 ps | 15, sign-off |
-| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 15, sign-off goals and own floorplan check |
-| Routing | 0 markers | 0 after six detailed-route iterations (1 h 59 min, 24.8 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 15 route and sign-off |
-| SLVT share | at most 32% of cells | 23.3% | 15, own check |
-| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 15, sign-off |
-| Power | | 81.2 mW at TT on the workload (estimate, SRAMs from their Liberty) | 15, sign-off |
-| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,985 placed | 15, sign-off |
-| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 15, sign-off |
+| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 25, bench |
+| Core clock | 1.0 GHz at SS, both modes | setup +75.4 ps (func, SS), +414.7 ps (shift, SS) | 25 and 28, sign-off |
+| Hold | met at every corner | +0.3 ps at FF, +15.8 ps at SS | 25 and 28, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 249.2 to 311.8 ps at SS (32.1 ps from the mean), 165.2 to 213.7 ps at FF; SRAM leads 33.9 to 69.6 ps, **two under 45 ps** | 25, own clock report |
+| Clock edges | 60 ps at TT (sign-off) | 28.2 ps | 25, sign-off |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 25, sign-off goals and own floorplan check |
+| Routing | 0 markers | 0 after nine detailed-route iterations (138 min, 24.5 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 25 route and sign-off |
+| SLVT share | at most 32% of cells | 26.99% | 25, own check |
+| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 25, sign-off |
+| Power | | 82.0 mW at TT on the workload (estimate, SRAMs from their Liberty) | 25, sign-off |
+| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,628 placed | 25, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 25, sign-off |
 
-The figures are in `runs/signoff.csv` (run 15, `--record`; runs 20 and 22
-recorded the same values). The own checks of each run (scan flush, clock
-report, SLVT share, lane slack, unclocked registers, floorplan rules,
-four-state reset) are listed in the run record.
+The figures are in `runs/signoff.csv` (run 25, `--record`; run 28 recorded
+the same values). The own checks of each run (scan flush, clock report, SLVT
+share, lane slack, unclocked registers, floorplan rules, four-state reset)
+are listed in its run record.
 
 ## Release
 
@@ -64,9 +57,11 @@ signoff/gordes_ulc.toml --release -D flow=build/flow` gave **SIGNOFF PASS**:
 30 checks passed, including `rebuilt` (the hand-off views against the
 rebuilt ones) and `record` (`runs/signoff.csv` against the run), four had
 nothing to judge (frozen, antenna, levels, faults), and no pending row is
-open. A single `make signoff` of 20bea3b from an empty folder has not been
-run; run 15's, of cee4e39, failed only `rebuilt`, for the reason under Open
-items.
+open, and every own check passed on that database. A single `make signoff`
+of 20bea3b from an empty folder has not been run. Run 15's, of cee4e39,
+failed only `rebuilt`, because its netlist's generated names carried the
+checkout's path (taken out since d4749f7). The release's hand-off views are
+those at tag v1.1. `handoff/` at HEAD holds run 25's, which are not released.
 
 ## Using it
 
@@ -111,49 +106,37 @@ only for `make model`.
 
 ## Open items
 
-- HEAD differs from release 1.1 in the flow only by a comment in
-  `flow/scripts/eco.tcl`, corrected after run 21; make would rerun the ECO
-  stage and what follows it on run 22's folder.
-- The flow gives Yosys the RTL by absolute path, and the netlist's `src`
-  attributes and generated net names carry it (for example
-  `csa_carry$func$/work/.../rtl/ulc_mac_lane.v:334$...`). A checkout at
-  another path therefore renames nets, and the route comes out different in
-  detail: runs 12 and 15 had the same inputs by content and eight threads,
-  and their first detailed-route iterations left 20,413 and 20,408 markers.
-  So `handoff/` matches only a build from a checkout at the path of the run
-  that wrote it, and a clean `make signoff` elsewhere fails `rebuilt` by a
-  few pin capacitances, as run 15 did. Stripping the path from the netlist
-  was not written or run.
-- ECO with added cells: adding cells with a full reroute has not been shown to reach 0 markers.
-  Runs 19 and 21 (131 hold buffers, all nets rerouted by the router)
-  stopped in their third iteration with DRT-1231 on the D pin of an
-  unchanged `u_output` flip-flop, like two earlier trials, whether the
-  routing stage's stored access points were kept (19) or cleared (21, the
-  stage since 62937c5). The cause was not found. Holding the unchanged wiring as special
-  nets (`ECO_HOLD_ROUTING=1`) routed one buffer in 318 s to 0 router
-  markers, but a DRC check against the routed database then found 29 new
-  markers (25 corner spacing) that the router does not count against special
-  wiring, and 131 hold buffers left 6 to 15 markers that no iteration
-  removed. See the [ECO record](runs/2026-12-24-eco-held-routing.rst).
-- The slew miss that the ECO stage fixes comes from the `scan_en` tree,
-  which the flow times at 1 GHz with its SDC but sign-off holds constant. The
-  route stage's repair judged that net on global-route parasitics under the
-  limit. It was 5.5 ps over on the extracted wire.
-- Hold at FF has 3.6 ps of margin after extraction (runs 15 and 20).
-- The clock tree has 369.3 ps of insertion at SS on extracted wires against
-  the specification's 400 ps, and the clock tree stage left 1,927 cells
-  named as hold buffers (runs 12 and 15). A flat block of this size is
-  commonly built with well under 300 ps and a few hundred hold buffers. The
-  trunk takes about 190 ps of it in four BUFx16f stages, and the gated
-  registers sit five tree levels and a clock gate below a tap. Fewer levels
-  below the gates were not tried.
-- The detailed route takes about 2 h and 25 GB at eight threads, so two
-  routes do not fit in the machine's 47 GB at once.
-- In `doc/integration.rst` the views-compare table comes from run 20's
-  views, the committed models; the clock means, IR drop, power and scan
-  chain figures there are run 13's, which runs 15 and 20 repeat in the
-  sign-off figures that were compared (IR drop, power, clock edges) but
-  whose clock means were not read again.
+- A single clean `make signoff` has not given SIGNOFF PASS with every own
+  check passing. Run 25 (d4749f7) missed `rebuilt` only because the committed
+  views were older, and the own clock report on two SRAM leads. A second
+  clean `make signoff` of dc0475c or later, at another path, should rebuild
+  run 25's views exactly. It has not been run, and the leads need a fix
+  first.
+- SRAM leads: weight banks 0 and 1 are clocked 42.0 and 33.9 ps ahead of
+  their input registers at FF on extracted wires (run 25), against 47.2 and
+  55.0 ps on the clock tree stage's estimates. Sign-off's hold at their
+  inputs passes. Tuning the SRAM branches again after global routing, or in
+  the ECO stage, has not been written.
+- Hold at FF has 0.3 ps of margin (run 25). Global-route repair reached
+  +15.0 ps on estimates and extraction gave -2.3 ps, a gap above the 15 ps
+  repair margin, closed by two threshold-voltage swaps in the ECO stage.
+- ECO with added cells: the stage now routes every net again from its
+  guides when it adds cells, because keeping the other nets' wiring stopped
+  on DRT-1231 at pins of untouched nets (runs 19 and 21). Run 27 (290 hold
+  buffers on a copy of run 25's routed database) tests that path; see the
+  [ECO record](runs/2026-12-24-eco-held-routing.rst). Held routing
+  (`ECO_HOLD_ROUTING=1`) is faster but the router does not count corner
+  spacing against held wiring (run 16).
+- The clock tree has 311.8 ps of insertion at SS on extracted wires (run
+  25, mean 279.8 ps) and about 2,000 hold buffers. A flat block of this size
+  is commonly built with well under 300 ps and a few hundred hold buffers.
+  The four trunk levels take about 150 ps at SS. Ordering every scan chain
+  strictly by clock arrival saved 527 more hold buffers for 28.5 mm more
+  scan wiring (run 26) and was not taken. About 460 buffers sit on port
+  inputs, set by the port budgets.
+- The detailed route takes about 2 h 20 min and 25 GB at eight threads, so
+  two routes do not fit in the machine's 47 GB at once. Most first-iteration
+  markers are M2 end-of-line keep-outs in the lanes.
 - Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
   read-only event counters, which needs 2^31 events. The unit bench
   `tests/counter_wrap` reaches it through a simulator deposit. The top-level
