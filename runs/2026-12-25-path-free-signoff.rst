@@ -48,8 +48,46 @@ input registers of each weight bank hang on a gated row clock whose leaves
 are long (a 64 ps leaf stage was read at FF in run 24), and the estimate and
 the routed wires differ most there. Sign-off's hold at those SRAM inputs
 passed at every corner, so the miss is against the specification's margin,
-not a hold failure. Tuning the branches again after global routing, or in the
-ECO stage, was not written.
+not a hold failure.
+
+The arrivals at FF, read with the functional SDC on the clock tree stage's
+database (placement estimates, without the stage's M5 clock wire setting)
+and on the final database with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - SRAM clock, estimate
+     - SRAM clock, extracted
+     - Input registers (mean), estimate
+     - Input registers (mean), extracted
+   * - Weight bank 0
+     - 154.5 ps
+     - 151.8 ps
+     - 205.4 ps
+     - 193.8 ps
+   * - Weight bank 1
+     - 157.9 ps
+     - 164.3 ps
+     - 215.7 ps
+     - 198.2 ps
+   * - Weight bank 2
+     - 128.4 ps
+     - 119.2 ps
+     - 188.7 ps
+     - 175.9 ps
+
+The input registers arrive 12 to 18 ps sooner on extracted wires, while
+the SRAM branches, which are short, move by -9 to +6 ps. The leads of the
+sample banks grew instead (sample bank 1: 66.5 ps on estimates, 69.6 ps
+extracted), so raising the 60 ps target for every SRAM would push those over
+75 ps. The leads also miss the target within the clock tree stage. When they
+were hung, weight banks 0 and 1 led by 53.3 and 54.6 ps, both on a trunk
+buffer, the nearest that the tuning found to 60 ps; the stage's own report
+later gave 47.2 and 55.0 ps, after repair and legalization. Tuning the
+branches again at the end of the stage and after global-route repair, or in
+the ECO stage on extracted wires, was not written.
 
 Stages
 ------
