@@ -149,12 +149,69 @@ pin at the same point as run 19, with the same marker counts before. The
 cause was not found. Naming the net to reroute (``ECO_EXTRA_NETS``, run 14)
 moved the error on in run 19 to another pin.
 
+Every net routed again (run 27)
+-------------------------------
+
+Since d4749f7 the stage routes every signal net again from its guides once
+it has added cells: the incremental global route's guides for the changed
+nets and the routing stage's for the rest. The router works over the whole
+die either way, and with the other nets' wiring kept it stopped on DRT-1231
+at pins of nets that the ECO had not touched (runs 19 and 21).
+``ECO_KEEP_ROUTING=1`` keeps the old path.
+
+Run 27 ran the stage of d4749f7 with ``ECO_HOLD_TARGET=20
+ECO_HOLD_MARGIN=20`` on a copy of run 25's ``route.odb`` and ``route.spef``,
+with eight threads, beside the end of run 25 and run 28. The stage slowed
+5,548 cells and made 54 capture flip-flops faster, then ``repair_timing``
+added 290 hold buffers, and the router routed all 56,140 signal nets again:
+
+.. code-block:: text
+
+   Before: setup 30.5 ps at SS, hold 13.4 ps at SS and -2.3 ps at FF
+   After the swaps: setup 15.8 ps at SS, hold 27.5 ps at SS and 3.0 ps at FF
+   ECO: 290 cells added, 0 resized, 0 moved
+   After the repair: setup 15.8 ps at SS, hold 39.6 ps at SS and 20.0 ps at FF
+   Detailed route after the ECO: 0 DRC markers, 56140 nets routed again by the ECO, 6539 s, every net routed by the router
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Time
+   * - 0
+     - 20,436
+     - 23.9 min
+   * - 1
+     - 3,841
+     - 30.3 min
+   * - 2
+     - 2,923
+     - 22.4 min
+   * - 3
+     - 190
+     - 14.5 min
+   * - 4
+     - 13
+     - 6.6 min
+   * - 5 to 7 (guide tiles)
+     - 2, 1, 1
+     - 6.9, 1.4 and about 1 min
+   * - 8 (stubborn tiles)
+     - 0
+     - 0.2 min
+
+The route took 1 h 49 min at 24.8 GB peak, as long as the routing stage's.
+``flow/scripts/extracted_timing.tcl`` on the saved database then gave setup
++23.5 ps at SS and hold +15.3 ps at FF and +40.9 ps at SS, so extraction
+took 4.7 ps off the 20 ps hold reached on estimates. Run 27's database was
+not filled, streamed or signed off.
+
 Not done
 --------
 
-Adding cells has not been shown to route to 0 markers with the full route:
-runs 19 and 21 stopped on DRT-1231.
-Held routing converged for one buffer by the router's count, but
+With the other nets' wiring kept, adding cells stopped on DRT-1231 (runs 19
+and 21); routing every net again reached 0 markers (run 27). Held routing converged for one buffer by the router's count, but
 its check then found 29 markers that the router had not counted, and it did
 not converge for 131 buffers. No buffer ECO reached fill, extraction or
 sign-off. Runs 17, 18, 19 and 21 shared the machine with other runs. Whether

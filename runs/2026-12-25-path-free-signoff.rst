@@ -185,4 +185,5 @@ Weaknesses
   buffers.
 - Two SRAM leads are under the specification's 45 ps (above).
 - The ECO stage took its no-buffer path, so run 25 does not show the stage
-  adding cells. Run 27 does that on a copy of run 25's routed database.
+  adding cells. Run 27 does that on a copy of run 25's routed database
+  (`ECO routing <2026-12-24-eco-held-routing.rst>`_).

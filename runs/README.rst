@@ -358,6 +358,19 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 
      - Every chain in falling order of clock arrival: 1,199 and 1,504 hold
        buffers, 66,930 um of scan chain against 38,473 um; not taken
+   * - 27
+     - d4749f7, 2026-12-25 07:34
+     - ECO with hold buffers on run 25's route, every net routed again
+     - +23.5
+     - 0
+     - +15.3
+     - 
+     - 0
+     - 
+     - ``ECO_HOLD_TARGET=20 ECO_HOLD_MARGIN=20``: 5,548 Vt swaps, 290 hold
+       buffers; 20,436, 3,841, 2,923, 190, 13, 2, 1, 1, 0 markers in
+       1 h 49 min at 24.8 GB; not signed off
+       (`ECO routing <2026-12-24-eco-held-routing.rst>`_)
    * - 28
      - dc0475c, 2026-12-25 07:59
      - sign-off on run 25's folder with its views committed

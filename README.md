@@ -120,10 +120,12 @@ only for `make model`.
 - Hold at FF has 0.3 ps of margin (run 25). Global-route repair reached
   +15.0 ps on estimates and extraction gave -2.3 ps, a gap above the 15 ps
   repair margin, closed by two threshold-voltage swaps in the ECO stage.
-- ECO with added cells: the stage now routes every net again from its
-  guides when it adds cells, because keeping the other nets' wiring stopped
-  on DRT-1231 at pins of untouched nets (runs 19 and 21). Run 27 (290 hold
-  buffers on a copy of run 25's routed database) tests that path; see the
+- ECO with added cells: the stage routes every net again from its guides
+  when it adds cells, because keeping the other nets' wiring stopped on
+  DRT-1231 at pins of untouched nets (runs 19 and 21). Run 27 added 290 hold
+  buffers on a copy of run 25's routed database and routed to 0 markers in
+  1 h 49 min, with hold +15.3 ps at FF extracted, but costs a full detailed
+  route and was not signed off; see the
   [ECO record](runs/2026-12-24-eco-held-routing.rst). Held routing
   (`ECO_HOLD_ROUTING=1`) is faster but the router does not count corner
   spacing against held wiring (run 16).
