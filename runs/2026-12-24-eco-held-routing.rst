@@ -196,12 +196,12 @@ added 290 hold buffers, and the router routed all 56,140 signal nets again:
      - 6.6 min
    * - 5 to 7 (guide tiles)
      - 2, 1, 1
-     - 6.9, 1.4 and about 1 min
+     - 6.9, 1.4 and under 0.1 min
    * - 8 (stubborn tiles)
      - 0
      - 0.2 min
 
-The route took 1 h 49 min at 24.8 GB peak, as long as the routing stage's.
+The route took 1 h 49 min at 24.8 GB peak, against 2 h 18 min for run 25's routing stage.
 ``flow/scripts/extracted_timing.tcl`` on the saved database then gave setup
 +23.5 ps at SS and hold +15.3 ps at FF and +40.9 ps at SS, so extraction
 took 4.7 ps off the 20 ps hold reached on estimates. Run 27's database was
