@@ -30,8 +30,9 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(call stamp,extracted_timing) $(S
 # Timing ECO on the extracted routes, a copy of the routed database when nothing fails
 # (with ECO_HOLD_ROUTING, routed again with the other nets' wiring held and then checked against the
 # routed database over the rerouted area, each in a session of its own)
-$(call stamp,eco): flow/scripts/eco.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl \
-	flow/scripts/eco_compare.tcl flow/scripts/eco_check.sh $(STAGE_INPUTS)
+$(call stamp,eco): flow/scripts/eco.tcl flow/scripts/eco_leads.tcl flow/scripts/clock_arrival.tcl \
+	flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl flow/scripts/eco_compare.tcl flow/scripts/eco_check.sh \
+	$(STAGE_INPUTS)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef $(call stamp,eco) $(STAGE)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 	flow/scripts/eco_check.sh 2>&1 | tee $(FLOW_DIR)/eco_check.log

@@ -210,33 +210,85 @@ proc hang_branch {driver tap} {
     $input connect [[$tap findITerm Y] getNet]
 }
 
+# Manhattan distance between the centres of two instances, in um
+proc inst_distance {a b} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    return [expr {(abs(([$box_a xMin] + [$box_a xMax]) - ([$box_b xMin] + [$box_b xMax]))
+        + abs(([$box_a yMin] + [$box_a yMax]) - ([$box_b yMin] + [$box_b yMax]))) / (2.0 * $dbu)}]
+}
+
+# The leaf buffer that a branch's driver feeds
+proc branch_leaf {driver} {
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Delay of a branch hung on a tree buffer, predicted from the delays measured on the tree buffers
+# tried before: that of the one whose distance to the leaf is nearest this one's, or 40 ps before any
+# was measured. The branch's delay grows with its wire, from beside the tree buffer to the leaf.
+proc predicted_delay {tap leaf measured} {
+    set delay 40.0
+    set nearest ""
+    set distance [inst_distance $tap $leaf]
+    dict for {tried tried_delay} $measured {
+        set gap [expr {abs([inst_distance $tried $leaf] - $distance)}]
+        if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
+            set delay $tried_delay
+        }
+    }
+    return $delay
+}
+
 # Hang every branch on the tree buffer whose arrival, plus the branch's delay, is nearest its target.
 # branches is a dict of name and {driver, pin, target}, pin a sink whose arrival is measured, in the
-# scene given. Each round tries a tree buffer not tried before, legalizes, measures and corrects the
-# branch's delay. A branch given launch pins and a lead measures its target again in each round, as
-# the launch pins' mean arrival less the lead, because the branches load the tree's buffers. Returns
-# each branch's best tree buffer, the arrival reached and its error.
-proc tune_branches {branches taps scene tolerance} {
+# scene given. Each round tries a tree buffer not tried before, legalizes, measures the branch's
+# delay and keeps it for that tree buffer. A branch given launch pins and a lead measures its target
+# again in each round, as the launch pins' mean arrival less the lead, because the branches load the
+# tree's buffers. With a reach (um) above 0, a branch takes a tree buffer within that distance of its
+# leaf whenever one is predicted or measured within the tolerance, and goes further only when none
+# is: a short branch wire is one that placement estimates and extraction agree on, while a long one
+# came out up to 17 ps slower on extracted wires than estimated (run 25). Returns each branch's best
+# tree buffer, the arrival reached and its error.
+proc tune_branches {branches taps scene tolerance {reach 0.0}} {
     set state {}
     dict for {name branch} $branches {
-        dict set state $name [dict merge $branch [dict create delay 40.0 best {} tried {}]]
+        dict set state $name [dict merge $branch [dict create measured {} results {} \
+            leaf [branch_leaf [dict get $branch driver]]]]
     }
     for {set round 0} {$round < 8} {incr round} {
         set open 0
         dict for {name branch} $state {
             dict with branch {}
-            if {[llength $best] && abs([lindex $best 1] - $target) <= $tolerance} continue
+            if {[llength [best_result $results $leaf $tolerance $reach]] && \
+                    [lindex [best_result $results $leaf $tolerance $reach] 2] <= $tolerance} continue
+            set near_choice {}
             set choice {}
             dict for {tap arrivals} $taps {
-                if {$tap in $tried} continue
-                set error [expr {abs([dict get $arrivals $scene] + $delay - $target)}]
+                if {[dict exists $measured $tap]} continue
+                set error [expr {abs([dict get $arrivals $scene] + [predicted_delay $tap $leaf $measured] - $target)}]
                 if {![llength $choice] || $error < [lindex $choice 1]} {
                     set choice [list $tap $error]
                 }
+                if {$reach > 0.0 && [inst_distance $tap $leaf] <= $reach} {
+                    if {![llength $near_choice] || $error < [lindex $near_choice 1]} {
+                        set near_choice [list $tap $error]
+                    }
+                }
             }
+            # The first round measures a near branch, when there is one, to correct the prediction
+            if {[llength $near_choice] && ([lindex $near_choice 1] <= $tolerance || ![dict size $measured])} {
+                set choice $near_choice
+            }
+            if {![llength $choice]} continue
             hang_branch $driver [lindex $choice 0]
             dict set state $name tap [lindex $choice 0]
-            dict set state $name tried [linsert $tried end [lindex $choice 0]]
             incr open
         }
         if {$open == 0} break
@@ -244,15 +296,13 @@ proc tune_branches {branches taps scene tolerance} {
         estimate_parasitics -placement
         dict for {name branch} $state {
             dict with branch {}
-            if {[info exists launch]} {
+            if {[dict exists $branch launch]} {
                 set target [expr {[mean [lmap launch_pin $launch {clock_arrival $launch_pin $scene core_clk}]] - $lead}]
                 dict set state $name target $target
             }
             set arrival [clock_arrival $pin $scene core_clk]
-            if {![llength $best] || abs($arrival - $target) < [lindex $best 2]} {
-                dict set state $name best [list $tap $arrival [expr {abs($arrival - $target)}]]
-            }
-            dict set state $name delay [expr {$arrival - [dict get $taps $tap $scene]}]
+            dict set state $name results $tap [list $arrival [expr {abs($arrival - $target)}]]
+            dict set state $name measured $tap [expr {$arrival - [dict get $taps $tap $scene]}]
         }
     }
 
@@ -260,10 +310,31 @@ proc tune_branches {branches taps scene tolerance} {
     set result {}
     dict for {name branch} $state {
         dict with branch {}
+        set best [best_result $results $leaf $tolerance $reach]
         hang_branch $driver [lindex $best 0]
         dict set result $name $best
     }
     detailed_placement
     estimate_parasitics -placement
     return $result
+}
+
+# The best of a branch's measured tree buffers (dict of tree buffer and {arrival, error}), as {tree
+# buffer, arrival, error}: the nearest error among those within reach that meet the tolerance, or else
+# the nearest error of all
+proc best_result {results leaf tolerance reach} {
+    set best {}
+    set best_near {}
+    dict for {tap result} $results {
+        lassign $result arrival error
+        if {![llength $best] || $error < [lindex $best 2]} {
+            set best [list $tap $arrival $error]
+        }
+        if {$reach > 0.0 && $error <= $tolerance && [inst_distance $tap $leaf] <= $reach} {
+            if {![llength $best_near] || $error < [lindex $best_near 2]} {
+                set best_near [list $tap $arrival $error]
+            }
+        }
+    }
+    return [expr {[llength $best_near] ? $best_near : $best}]
 }

@@ -245,7 +245,8 @@ dict for {name iterms} $macro_pins {
         target [expr {[mean $launch] - $sram_lead}] launch $launch_pins lead $sram_lead]
     lappend sram_report [list $name [mean $launch] $branch_name]
 }
-set reached [tune_branches $branches $taps fast 5.0]
+# A branch looks first for a tree buffer within 60 um of its leaf, about a quarter of the die's width.
+set reached [tune_branches $branches $taps fast 5.0 60.0]
 foreach entry $sram_report {
     lassign $entry name launch branch_name
     lassign [dict get $reached $branch_name] tap arrival

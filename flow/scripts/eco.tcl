@@ -69,6 +69,9 @@ set summary [open $reports/eco_summary.txt w]
 note [format "Before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     $setup_before $hold_slow_before $hold_fast_before]
 
+# SRAM clock leads first, since they move the clock of the registers whose hold the swaps then fix
+source flow/scripts/eco_leads.tcl
+
 # Fix hold on the routed wires by threshold voltage alone. A cell of another flavour has the same
 # footprint and pins, so no wire changes. First slow each path's launch flip-flop and data cells
 # from SLVT to LVT or LVT to RVT, where the setup paths through the cell keep 50 ps.
