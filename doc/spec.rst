@@ -443,8 +443,9 @@ trunk to the core's centre, and from there an H-tree reaches eight taps, one
 for each region of a 4 x 2 grid over the core (about 61 x 61 um each). The
 trunk is four BUFx16f stages (root, centre, the centres of the two halves, and
 the taps), and each wire between them is at most about 80 um. Every buffer
-and clock gate of the tree is SLVT, which takes about 50 ps off the mean
-insertion at SS against LVT. Every tap sits
+and clock gate of the tree is built SLVT, which takes about 50 ps off the mean
+insertion at SS against LVT; the ECO stage may make a few slower for the SRAM
+leads (below). Every tap sits
 at the centre of the sinks of its region, so the taps see the clock within a
 few picoseconds of each other. Below each tap, the tree builder builds the
 region's tree to its registers and clock gates, and a tree below every clock
@@ -461,6 +462,24 @@ inputs at FF. Their input hold of 50 ps is then met by the clock-to-output and
 wire of those registers, and the early clock is charged to the input setup
 paths, which have several hundred picoseconds to spare. Port registers are
 held near the tree's mean arrival.
+
+Each SRAM branch is a BUFx12f beside the tree buffer that feeds it and a
+BUFx12f leaf beside the macro's clock pins. The branch takes a tree buffer
+within 60 um of its leaf whenever one gives the lead within 5 ps, and goes
+further only when none does. A long branch wire and a long register path come
+out differently on extracted wires than on the estimates the stage tunes on:
+a branch hung across the die on the other trunk half was about 10 ps slower
+extracted than on global routes, while the trunk wires and register paths
+were up to 18 ps faster. A short branch under the same trunk half as its
+registers shares most of their path, and its lead moves with them.
+
+The ECO stage measures every lead again on the extracted wires. A lead under
+50 ps makes the clock gate that clocks most of the SRAM's input registers
+slower by threshold voltage (SLVT to LVT, then RVT), and a lead over 70 ps does
+the same to the SRAM's own branch buffers. Neither moves a wire. A swap stands
+only while those registers stay within the spread below at SS, with 5 ps to
+spare, and setup at SS stays met. A lead that the swaps cannot bring inside
+45 to 75 ps is reported by the stage and fails the clock report.
 
 The tree is judged at the clock tree stage on global-route parasitics, with
 these limits:

@@ -382,3 +382,39 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 8,666
      - Nothing rebuilt by make. **SIGNOFF PASS**, 29 checks; own checks not
        run again (run 25's stand)
+   * - 29
+     - uncommitted (route stage of dc0475c to repair), 2026-12-25 10:02
+     - global route and repair on run 25's clock tree
+     - -0.7
+     - -1.3
+     - +15.0
+     - 0
+     - 
+     - 
+     - SRAM leads on global routes: weight banks 0 and 1 at 46.6 and
+       49.3 ps at FF (extracted 42.0 and 33.9); their branches cross to
+       the other trunk half (`SRAM leads <2026-12-25-sram-leads.rst>`_)
+   * - 30
+     - uncommitted (as ca917f7), 2026-12-25 10:18
+     - clock tree and global route on run 25's placement
+     - +0.9
+     - 0
+     - +14.5
+     - 0
+     - 
+     - 
+     - SRAM branches within 60 um of their leaf: weight banks 0 and 1
+       lead by 59.4 and 60.7 ps on global routes; 1,603 hold buffers
+       at the clock tree stage; taken into ca917f7
+   * - 31
+     - uncommitted (as ca917f7), 2026-12-25 10:38
+     - ECO stage on run 25's routed database
+     - +30.5
+     - 0
+     - +0.3
+     - 
+     - 
+     - 
+     - ECO lead step: weight bank 0 from 42.0 to 46.4 ps by its row
+       clock gate, bank 1 from 33.8 to 38.6 ps and still short; with
+       ``ECO_LEAD_CEILING=65`` two branch leaves slowed; not filled
