@@ -173,7 +173,7 @@ one connection does this:
 The block's static IR drop is limited to 3% of the supply on each rail (the
 specification's limit), with 3 mW for each SRAM macro. Sign-off measures it
 with ideal supplies on all of the block's M7 pin shapes (69 for VDD and 69 for
-VSS), which stands for an M8 grid that lands on every M7 strap. Run 25 gave
+VSS), which stands for an M8 grid that lands on every M7 strap. Run 32 gave
 1.88% on VDD and 1.70% on VSS at the workload's power of 82.0 mW. A coarser M8 grid over the block raises the block's share,
 and that case has not been analysed.
 The drops of the two levels add, so your grid's drop from the bumps to
@@ -207,9 +207,9 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 25
-the mean arrival at the registers was 279.8 ps at SS and 188.7 ps at FF for
-``core_clk``, and 71.3 and 42.9 ps for ``hclk`` (the own clock report on
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 32
+the mean arrival at the registers was 284.3 ps at SS and 192.8 ps at FF for
+``core_clk``, and 71.1 and 42.7 ps for ``hclk`` (the own clock report on
 extracted wires, which does not time TT). Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -283,7 +283,7 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 25, whose views are the committed models, gave
+beside the block's own timing. Run 32, whose views are the committed models, gave
 these figures, in ps and with 4 fF
 on the outputs:
 
@@ -309,121 +309,121 @@ on the outputs:
      - Block, 5% derate
    * - ``s_sample_tdata[0]``
      - Setup to ``core_clk``
-     - -67.1
-     - -67.1
-     - -47.2
-     - -86.0
-     - -86.0
-     - -74.1
+     - -66.4
+     - -66.4
+     - -46.6
+     - -85.4
+     - -85.4
+     - -73.5
    * - ``s_sample_tdata[0]``
      - Hold to ``core_clk``
-     - 114.9
-     - 114.9
-     - 134.3
-     - 111.4
-     - 111.4
-     - 123.8
+     - 113.8
+     - 113.8
+     - 133.1
+     - 110.4
+     - 110.4
+     - 122.8
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -32.3
-     - -32.3
-     - -14.1
-     - -56.8
-     - -56.8
-     - -45.6
+     - -64.5
+     - -64.5
+     - -46.6
+     - -77.3
+     - -77.3
+     - -66.1
    * - ``s_desc_tvalid``
      - Hold to ``core_clk``
-     - 100.0
-     - 100.0
-     - 117.6
-     - 83.5
-     - 83.5
-     - 94.8
+     - 128.9
+     - 128.9
+     - 146.4
+     - 105.2
+     - 105.2
+     - 116.6
    * - ``hwdata[0]``
      - Setup to ``hclk``
-     - 53.9
-     - 53.9
-     - 59.7
-     - 17.0
-     - 17.0
+     - 54.0
+     - 54.0
+     - 59.8
+     - 17.1
+     - 17.1
      - 20.2
    * - ``hwdata[0]``
      - Hold to ``hclk``
      - -24.0
      - -24.0
-     - -18.0
+     - -18.1
      - 1.2
      - 1.2
      - 4.5
    * - ``m_layer_tdata[0]``
      - Clock to output, late
-     - 379.3
-     - 368.4
-     - 386.9
-     - 238.2
-     - 233.3
-     - 245.0
+     - 388.8
+     - 378.0
+     - 396.9
+     - 246.3
+     - 241.4
+     - 253.4
    * - ``m_layer_tdata[0]``
      - Clock to output, early
-     - 376.5
-     - 345.4
-     - 328.1
-     - 237.9
-     - 220.6
-     - 209.6
+     - 386.1
+     - 354.7
+     - 337.0
+     - 246.0
+     - 228.3
+     - 216.9
    * - ``s_sample_tready``
      - Clock to output, late
-     - 446.5
-     - 434.8
-     - 456.6
-     - 272.7
-     - 267.4
-     - 280.8
+     - 442.2
+     - 430.6
+     - 452.1
+     - 270.0
+     - 264.7
+     - 278.0
    * - ``s_sample_tready``
      - Clock to output, early
-     - 437.1
-     - 407.2
-     - 386.9
-     - 270.3
-     - 254.1
-     - 241.4
+     - 432.9
+     - 403.6
+     - 383.4
+     - 267.7
+     - 251.8
+     - 239.2
    * - ``hrdata[0]``
      - Clock to output, late
-     - 172.4
-     - 161.4
-     - 169.5
-     - 94.7
-     - 89.7
-     - 94.2
-   * - ``hrdata[0]``
-     - Clock to output, early
-     - 170.1
-     - 150.0
-     - 142.5
+     - 172.9
+     - 161.9
+     - 170.0
+     - 94.9
+     - 89.9
      - 94.4
-     - 84.3
-     - 80.1
+   * - ``hrdata[0]``
+     - Clock to output, early
+     - 170.7
+     - 150.6
+     - 143.1
+     - 94.7
+     - 84.6
+     - 80.3
    * - ``core_clk``
      - Insertion, early
-     - 138.5
-     - 138.5
-     - 131.6
-     - 95.2
-     - 95.2
-     - 90.4
+     - 142.6
+     - 142.6
+     - 135.5
+     - 96.2
+     - 96.2
+     - 91.4
    * - ``core_clk``
      - Insertion, late
-     - 299.9
-     - 299.9
-     - 314.8
-     - 209.7
-     - 209.7
-     - 220.2
+     - 309.8
+     - 309.8
+     - 325.3
+     - 222.3
+     - 222.3
+     - 233.4
    * - ``hclk``
      - Insertion, early
-     - 40.1
-     - 40.1
-     - 38.1
+     - 40.0
+     - 40.0
+     - 38.0
      - 27.8
      - 27.8
      - 26.4
@@ -432,19 +432,19 @@ on the outputs:
      - 49.0
      - 49.0
      - 51.4
-     - 34.3
-     - 34.3
+     - 34.4
+     - 34.4
      - 36.1
 
 Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 25 it lay up to 35.3 ps (SS)
-and 19.6 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
+arrival comes sooner: over every output of run 32 it lay up to 35.2 ps (SS)
+and 19.4 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
-by up to 19.4 ps (SS) and 12.4 ps (FF), and the early clock-to-output falls
-by up to 50.2 ps and 28.9 ps. Keep these margins on hold at the block's
+by up to 19.3 ps (SS) and 12.4 ps (FF), and the early clock-to-output falls
+by up to 49.5 ps and 29.1 ps. Keep these margins on hold at the block's
 ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
 from its pins, or time those paths flat from the block's netlist and SPEF.
 
@@ -507,7 +507,7 @@ analysis (``constraints/func.sdc`` and ``constraints/shift.sdc``).
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
-balanced, and chain 7 holds the ``hclk`` flip-flops. In run 25 chains 0 to 6
+balanced, and chain 7 holds the ``hclk`` flip-flops. In run 32 chains 0 to 6
 hold 1,355 or 1,356 flip-flops each (9,489 in all) and chain 7 holds 88.
 Chains 0, 2 and 4 invert. Each chain stays in one
 clock domain and has no lockup latch, so where you join chains of different
@@ -524,7 +524,7 @@ analysis in your functional mode.
 Power at the workload
 ---------------------
 
-Sign-off gives 82.0 mW at TT on the bench's sustained workload in run 25, of
+Sign-off gives 82.0 mW at TT on the bench's sustained workload in run 32, of
 which 55.2 mW is the nine SRAM macros (from their Liberty and the
 specification's 3 mW for each), 7.0 mW the clock
 network and 1.4 mW leakage. The activity comes from a simulation without

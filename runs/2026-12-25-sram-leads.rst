@@ -86,7 +86,10 @@ none is does the search go further. The port-register branches call the
 tuner without a reach, as before.
 
 Run 30 ran the clock tree stage of ca917f7 on a copy of run 25's placement,
-then global route and repair as in run 29:
+then global route and repair as in run 29. Its scan chain list was run 25's
+after that run's reordering, not the scan stage's, so the reordering and the
+repair after it differ slightly from a run of the whole flow; the SRAM
+branches hang on the same tree buffers as in the clean run below.
 
 - Weight bank 0 hangs on ``clkbuf_regs_0_`` and weight bank 1 on
   ``clkbuf_regs_4_``, both under trunk half 1 with their input registers,
@@ -142,3 +145,102 @@ lead a few picoseconds short, not run 25's weight bank 1. Setup and hold after
 the swaps were as without them (+30.5 ps at SS, +0.3 ps at FF after the two
 hold swaps), and the stage kept the routing. Neither run went on to fill or
 sign-off.
+
+Clean run (run 32)
+------------------
+
+Run 32 is ``make signoff`` of ca917f7 in a new checkout at another path, with
+an empty build folder, eight threads, started at 10:49 and ended at 15:33
+(4 h 44 min). Stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis to placement
+     - 52,452 cells, five lane instances; die 250.02 x 125.01 um
+     - 15 min
+   * - Clock tree
+     - core_clk 271.4 to 341.0 ps at SS on estimates; weight banks 0 and 1
+       on ``clkbuf_regs_0_`` and ``clkbuf_regs_4_``, leading by 58.1 and
+       65.9 ps at FF; every other SRAM on the tree buffer of run 25
+     - 13 min
+   * - Global route and repair
+     - 0 overflow, setup -0.2 ps at SS, hold +14.7 ps at FF on global routes
+     - 12 min
+   * - Detailed route
+     - 20,238, 3,751, 2,808, 168, 12, 0 markers (28.7, 36.7, 24.6, 16.1,
+       5.8, 8.8 min), 25.6 GB peak
+     - 121 min
+   * - Extracted timing
+     - setup +27.9 ps at SS, hold +4.1 ps at SS and -10.7 ps at FF (one
+       endpoint)
+     - 1 min
+   * - ECO
+     - sample bank 1's lead 70.0 to 68.0 ps (branch leaf to LVT); two hold
+       swaps left -7.3 ps at FF, so the stage added two hold buffers and
+       one slew buffer and routed every net again: 20,521, 3,623, 2,844, 117, 4, 0 markers (21.0, 32.7, 25.2, 13.7, 5.8 min and 1 s), 24.9 GB peak, 98.6 min; hold +3.6 ps at FF on the repair's estimates
+     - 103 min
+   * - Fill, GDS, views, sign-off, own checks
+     - ``signoff run --record``: SIGNOFF FAIL on ``rebuilt`` alone; every own check passes
+     - 19 min
+
+The hold miss that sent the ECO to buffers was ``scan_in[5]`` into the first
+flip-flop of chain 5, ``u_output/gen_half[0].gen_layer[0].gen_entry[4].word[28]``.
+Its clock gate sits at the end of a 57 fF net from its tree buffer and took
+44.6 ps at FF on extracted wires, so the flip-flop's clock arrives 53 ps after
+the register that the port budgets count from. The chains begin with their
+latest clock group (scan order by falling arrival), which gives the scan input
+port its latest capture. The global route's 15 ps hold margin did not cover
+the 25 ps between estimate and extraction on that path.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 3 items passed, 0 s
+           fail handoff/gordes_ulc_slow.lib: 1 entries differ from build/flow/views/gordes_ulc_slow.lib: (its groups)
+           fail handoff/gordes_ulc_fast.lib: 1 entries differ from build/flow/views/gordes_ulc_fast.lib: (its groups)
+   SIGNOFF FAIL gordes_ulc (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The LEF equalled run 25's. The two Liberty models hold one more table
+template than run 25's, and several pin capacitances differ by more than 1%
+(for example 0.6307 against 0.6129 fF), so the committed models had to be
+replaced. Sign-off figures: setup +74.7 ps (func, SS) and +413.0 ps (shift,
+SS); hold +3.6 ps at FF and +21.5 ps at SS; clock edges 29.4 ps at TT; IR drop
+1.88% (VDD) and 1.70% (VSS); 82.0 mW; 52,452 cells at synthesis and 55,595
+placed; 0 router markers; 0 DRC markers outside the stock rules on the 68 of
+338 windows that the command draws.
+
+The own checks (``make own-checks``, run by ``make signoff``) all passed: scan
+flush of all eight chains, the clock report, the SLVT share (27.01%), lane
+slack at SS and FF (setup at least +212.3 ps, hold at least +12.8 ps), no
+unclocked register, the floorplan rules and the four-state reset simulation.
+The clock report's SRAM leads at FF:
+
+.. code-block:: text
+
+   PASS  SRAM u_sample_stage/u_bank_0/u_macro lead at fast: clocked 50.0 ps before its 74 input registers, 45 to 75 ps required
+   PASS  SRAM u_sample_stage/u_bank_1/u_macro lead at fast: clocked 67.8 ps before its 74 input registers, 45 to 75 ps required
+   PASS  SRAM u_sample_stage/u_bank_2/u_macro lead at fast: clocked 56.1 ps before its 74 input registers, 45 to 75 ps required
+   PASS  SRAM u_sample_stage/u_bank_3/u_macro lead at fast: clocked 52.7 ps before its 74 input registers, 45 to 75 ps required
+   PASS  SRAM u_scheduler/u_queue/u_macro lead at fast: clocked 68.6 ps before its 55 input registers, 45 to 75 ps required
+   PASS  SRAM u_weight_banks/u_bank_0/u_macro lead at fast: clocked 56.2 ps before its 138 input registers, 45 to 75 ps required
+   PASS  SRAM u_weight_banks/u_bank_1/u_macro lead at fast: clocked 66.6 ps before its 138 input registers, 45 to 75 ps required
+   PASS  SRAM u_weight_banks/u_bank_2/u_macro lead at fast: clocked 54.4 ps before its 138 input registers, 45 to 75 ps required
+   PASS  SRAM u_weight_banks/u_bank_3/u_macro lead at fast: clocked 54.6 ps before its 138 input registers, 45 to 75 ps required
+
+Weight banks 0 and 1 lead by 56.2 and 66.6 ps on the final database (58.1 and
+65.9 ps at run 32's clock tree stage); run 25's lost 5.2 and 21.1 ps over the
+same span. Sample bank 0 fell from 57.0 ps at the clock tree stage to
+50.0 ps; it still hangs on the trunk centre, 163 um from its leaf, because no
+tree buffer within 60 um gave its lead. core_clk ran from 255.3 to 320.7 ps at
+SS (mean 284.3 ps) and 169.2 to 226.6 ps at FF (mean 192.8 ps), against run
+25's 249.2 to 311.8 ps and 165.2 to 213.7 ps.
+
+The commit after this record takes run 32's views into ``handoff/`` and its
+figures (written by ``--record``) into ``runs/signoff.csv``. A second clean
+``make signoff`` of that commit has not been run.

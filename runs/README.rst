@@ -418,3 +418,18 @@ cross an SRAM rest on its typical-only view and are estimates.
      - ECO lead step: weight bank 0 from 42.0 to 46.4 ps by its row
        clock gate, bank 1 from 33.8 to 38.6 ps and still short; with
        ``ECO_LEAD_CEILING=65`` two branch leaves slowed; not filled
+   * - 32
+     - ca917f7, 2026-12-25 10:49
+     - ``make signoff`` in a new checkout, end to end
+     - +27.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,664
+     - Sign-off setup +74.7 ps (func, SS). SRAM branches within 60 um;
+       detailed route 20,238, 3,751, 2,808, 168, 12, 0 (121 min, 25.6 GB).
+       ECO: one hold miss (-10.7 ps at FF) took three buffers and a full
+       route (20,521 to 0 in six iterations, 99 min). SIGNOFF FAIL on
+       ``rebuilt`` alone (run 25's models); every own check passes, SRAM
+       leads 50.0 to 68.6 ps (`SRAM leads <2026-12-25-sram-leads.rst>`_)

@@ -7,45 +7,48 @@ every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
 five MAC lanes, nine SRAM macros and about 52,000 cells.
 
-![Final layout of run 25](runs/layout.png)
+![Final layout of run 32](runs/layout.png)
 
-The picture is the final database of run 25, drawn by
+The picture is the final database of run 32, drawn by
 `flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
 unit and lane, the clock tree, and signal wires by layer.
 
 **Status.** The block is signed off as release 1.1 (below), not at HEAD.
-Run 25 was one `make signoff` of commit d4749f7 in a new checkout with an
-empty build folder, 3 h 13 min end to end. Its flow takes the checkout's path
-out of the netlist, builds the clock tree in SLVT and orders the scan chains
-by clock arrival. It did not give SIGNOFF PASS. Every sign-off check passed
-but `rebuilt`, whose committed models were still those of run 15's LVT tree,
-and every own check passed but the clock report, which found the SRAM leads
-of weight banks 0 and 1 at 42.0 and 33.9 ps at FF against the
-specification's 45 to 75 ps. Commit dc0475c took run 25's views into
-`handoff/` and its figures into `runs/signoff.csv`, and run 28 (`signoff run
---record` on run 25's folder at dc0475c, with nothing rebuilt by make) gave
-**SIGNOFF PASS**, 29 checks. The clock report's two misses stand on that
-database. See the [record of run 25](runs/2026-12-25-path-free-signoff.rst).
+Run 32 was one `make signoff` of commit ca917f7 in a new checkout with an
+empty build folder, 4 h 44 min end to end. Its clock tree hangs each SRAM
+branch on a tree buffer within 60 um of the macro where one gives the lead,
+and its ECO stage measures the SRAM leads on extracted wires. Every own check
+passed, with the SRAM leads at 50.0 to 68.6 ps at FF (run 25: 33.9 to
+69.6 ps). Every sign-off check passed but `rebuilt`: the committed models
+were run 25's, and run 32's Liberty models differ from them (one more table
+template, and pin capacitances more than 1% apart); its LEF was equal. The following
+commit takes run 32's views into `handoff/` and its figures into
+`runs/signoff.csv`. A second clean `make signoff` of that commit, which must
+rebuild run 32's views for SIGNOFF PASS, has not been run, so no single clean
+run has yet given SIGNOFF PASS with every own check passing. The ECO stage
+found one hold miss at FF (-10.7 ps, a scan input port into the first
+flip-flop of chain 5), added three buffers and routed every net again, which
+took 1 h 39 min of the run. See the [record of run 32](runs/2026-12-25-sram-leads.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 25, bench |
-| Core clock | 1.0 GHz at SS, both modes | setup +75.4 ps (func, SS), +414.7 ps (shift, SS) | 25 and 28, sign-off |
-| Hold | met at every corner | +0.3 ps at FF, +15.8 ps at SS | 25 and 28, sign-off |
-| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 249.2 to 311.8 ps at SS (32.1 ps from the mean), 165.2 to 213.7 ps at FF; SRAM leads 33.9 to 69.6 ps, **two under 45 ps** | 25, own clock report |
-| Clock edges | 60 ps at TT (sign-off) | 28.2 ps | 25, sign-off |
-| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 25, sign-off goals and own floorplan check |
-| Routing | 0 markers | 0 after nine detailed-route iterations (138 min, 24.5 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 25 route and sign-off |
-| SLVT share | at most 32% of cells | 26.99% | 25, own check |
-| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 25, sign-off |
-| Power | | 82.0 mW at TT on the workload (estimate, SRAMs from their Liberty) | 25, sign-off |
-| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,628 placed | 25, sign-off |
-| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 25, sign-off |
+| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 32, bench |
+| Core clock | 1.0 GHz at SS, both modes | setup +74.7 ps (func, SS), +413.0 ps (shift, SS) | 32, sign-off |
+| Hold | met at every corner | +3.6 ps at FF, +21.5 ps at SS | 32, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 255.3 to 320.7 ps at SS (36.4 ps from the mean of 284.3 ps), 169.2 to 226.6 ps at FF; SRAM leads 50.0 to 68.6 ps | 32, own clock report |
+| Clock edges | 60 ps at TT (sign-off) | 29.4 ps | 32, sign-off |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 32, sign-off goals and own floorplan check |
+| Routing | 0 markers | 0 after six detailed-route iterations (121 min, 25.6 GB), and 0 after the ECO's six (99 min, 24.9 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 32 route, ECO and sign-off |
+| SLVT share | at most 32% of cells | 27.01% | 32, own check |
+| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 32, sign-off |
+| Power | | 82.0 mW at TT on the workload (estimate, SRAMs from their Liberty) | 32, sign-off |
+| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,595 placed | 32, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 32, sign-off |
 
-The figures are in `runs/signoff.csv` (run 25, `--record`; run 28 recorded
-the same values). The own checks of each run (scan flush, clock report, SLVT
-share, lane slack, unclocked registers, floorplan rules, four-state reset)
-are listed in its run record.
+The figures are in `runs/signoff.csv` (run 32, `--record`, at ca917f7). The
+own checks of each run (scan flush, clock report, SLVT share, lane slack,
+unclocked registers, floorplan rules, four-state reset) are listed in its run
+record.
 
 ## Release
 
@@ -61,7 +64,7 @@ open, and every own check passed on that database. A single `make signoff`
 of 20bea3b from an empty folder has not been run. Run 15's, of cee4e39,
 failed only `rebuilt`, because its netlist's generated names carried the
 checkout's path (taken out since d4749f7). The release's hand-off views are
-those at tag v1.1. `handoff/` at HEAD holds run 25's, which are not released.
+those at tag v1.1. `handoff/` at HEAD holds run 32's, which are not released.
 
 ## Using it
 
@@ -107,36 +110,39 @@ only for `make model`.
 ## Open items
 
 - A single clean `make signoff` has not given SIGNOFF PASS with every own
-  check passing. Run 25 (d4749f7) missed `rebuilt` only because the committed
-  views were older, and the own clock report on two SRAM leads. A second
-  clean `make signoff` of dc0475c or later, at another path, should rebuild
-  run 25's views exactly. It has not been run, and the leads need a fix
-  first.
-- SRAM leads: weight banks 0 and 1 are clocked 42.0 and 33.9 ps ahead of
-  their input registers at FF on extracted wires (run 25), against 47.2 and
-  55.0 ps on the clock tree stage's estimates. Sign-off's hold at their
-  inputs passes. Tuning the SRAM branches again after global routing, or in
-  the ECO stage, has not been written.
-- Hold at FF has 0.3 ps of margin (run 25). Global-route repair reached
-  +15.0 ps on estimates and extraction gave -2.3 ps, a gap above the 15 ps
-  repair margin, closed by two threshold-voltage swaps in the ECO stage.
+  check passing. Run 32 (ca917f7) passed every own check and failed only
+  `rebuilt`, because the committed views were run 25's. A clean `make
+  signoff` of the commit that holds run 32's views, at another path, should
+  rebuild them exactly, as run 25 rebuilt run 24's clock tree. It takes
+  about 4 h 45 min and has not been run.
+- Hold at FF has 3.6 ps of margin (run 32), after the ECO stage's buffers.
+  Extraction found -10.7 ps on `scan_in[5]` into the first flip-flop of
+  chain 5, 25 ps worse than the global route's estimate, above its 15 ps
+  repair margin. That flip-flop's clock gate hangs on a 57 fF net and
+  arrives 53 ps after the register that the port budgets count from, and
+  every chain begins with its latest clock group, so each scan input meets
+  its latest capture. Starting the chains at a group near the mean arrival
+  has not been tried.
+- SRAM leads: the ECO stage's lead step slowed sample bank 1's branch leaf
+  (70.0 to 68.0 ps) in run 32. Its reach is a few picoseconds: a clock
+  gate's step from SLVT to RVT gives about 4.4 ps at FF, and a further step
+  below it takes the registers past the SS spread limit (run 31).
 - ECO with added cells: the stage routes every net again from its guides
   when it adds cells, because keeping the other nets' wiring stopped on
-  DRT-1231 at pins of untouched nets (runs 19 and 21). Run 27 added 290 hold
-  buffers on a copy of run 25's routed database and routed to 0 markers in
-  1 h 49 min, with hold +15.3 ps at FF extracted, but costs a full detailed
-  route and was not signed off; see the
+  DRT-1231 at pins of untouched nets (runs 19 and 21). Runs 27 and 32
+  routed to 0 markers that way (1 h 49 min and 1 h 39 min), so one added
+  buffer costs a full detailed route; see the
   [ECO record](runs/2026-12-24-eco-held-routing.rst). Held routing
   (`ECO_HOLD_ROUTING=1`) is faster but the router does not count corner
   spacing against held wiring (run 16).
-- The clock tree has 311.8 ps of insertion at SS on extracted wires (run
-  25, mean 279.8 ps) and about 2,000 hold buffers. A flat block of this size
+- The clock tree has 320.7 ps of insertion at SS on extracted wires (run
+  32, mean 284.3 ps) and about 2,000 hold buffers. A flat block of this size
   is commonly built with well under 300 ps and a few hundred hold buffers.
   The four trunk levels take about 150 ps at SS. Ordering every scan chain
   strictly by clock arrival saved 527 more hold buffers for 28.5 mm more
   scan wiring (run 26) and was not taken. About 460 buffers sit on port
   inputs, set by the port budgets.
-- The detailed route takes about 2 h 20 min and 25 GB at eight threads, so
+- The detailed route takes about 2 h and 25 GB at eight threads (run 32), so
   two routes do not fit in the machine's 47 GB at once. Most first-iteration
   markers are M2 end-of-line keep-outs in the lanes.
 - Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
