@@ -241,6 +241,16 @@ tree buffer within 60 um gave its lead. core_clk ran from 255.3 to 320.7 ps at
 SS (mean 284.3 ps) and 169.2 to 226.6 ps at FF (mean 192.8 ps), against run
 25's 249.2 to 311.8 ps and 165.2 to 213.7 ps.
 
-The commit after this record takes run 32's views into ``handoff/`` and its
-figures (written by ``--record``) into ``runs/signoff.csv``. A second clean
-``make signoff`` of that commit has not been run.
+Commit 369a803 took run 32's views into ``handoff/`` and its figures
+(written by ``--record``) into ``runs/signoff.csv``. Run 33 is ``signoff run
+signoff/gordes_ulc.toml -D flow=build/flow --record`` on run 32's folder in its
+checkout moved to 369a803, with nothing rebuilt:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS gordes_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged. The own checks were not
+run again on that unchanged database. A second clean ``make signoff`` of
+369a803 or later has not been run.

@@ -433,3 +433,14 @@ cross an SRAM rest on its typical-only view and are estimates.
        route (20,521 to 0 in six iterations, 99 min). SIGNOFF FAIL on
        ``rebuilt`` alone (run 25's models); every own check passes, SRAM
        leads 50.0 to 68.6 ps (`SRAM leads <2026-12-25-sram-leads.rst>`_)
+   * - 33
+     - 369a803, 2026-12-25 15:37
+     - sign-off on run 32's folder with its views committed
+     - +27.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,664
+     - Nothing rebuilt. **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing;
+       own checks not run again (run 32's stand)

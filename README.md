@@ -21,11 +21,13 @@ and its ECO stage measures the SRAM leads on extracted wires. Every own check
 passed, with the SRAM leads at 50.0 to 68.6 ps at FF (run 25: 33.9 to
 69.6 ps). Every sign-off check passed but `rebuilt`: the committed models
 were run 25's, and run 32's Liberty models differ from them (one more table
-template, and pin capacitances more than 1% apart); its LEF was equal. The following
-commit takes run 32's views into `handoff/` and its figures into
-`runs/signoff.csv`. A second clean `make signoff` of that commit, which must
-rebuild run 32's views for SIGNOFF PASS, has not been run, so no single clean
-run has yet given SIGNOFF PASS with every own check passing. The ECO stage
+template, and pin capacitances more than 1% apart); its LEF was equal.
+Commit 369a803 took run 32's views into `handoff/` and its figures into
+`runs/signoff.csv`, and run 33 (`signoff run --record` on run 32's folder at
+369a803, nothing rebuilt) gave **SIGNOFF PASS**, 29 checks, with `rebuilt`
+passing. A second clean `make signoff` of 369a803 or later, which must
+rebuild run 32's views, has not been run, so no single clean run has yet
+given SIGNOFF PASS with every own check passing. The ECO stage
 found one hold miss at FF (-10.7 ps, a scan input port into the first
 flip-flop of chain 5), added three buffers and routed every net again, which
 took 1 h 39 min of the run. See the [record of run 32](runs/2026-12-25-sram-leads.rst).
