@@ -253,4 +253,5 @@ checkout moved to 369a803, with nothing rebuilt:
 
 Its ``--record`` left ``runs/signoff.csv`` unchanged. The own checks were not
 run again on that unchanged database. A second clean ``make signoff`` of
-369a803 or later has not been run.
+369a803 or later had not been run then; run 34 (`Confirming clean run
+<2026-12-25-confirming-run.rst>`_) is that run.

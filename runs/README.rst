@@ -444,3 +444,17 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 8,664
      - Nothing rebuilt. **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing;
        own checks not run again (run 32's stand)
+   * - 34
+     - f42e0f1, 2026-12-25 16:09
+     - ``make signoff`` in a new checkout, end to end
+     - +27.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,664
+     - **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing, and every own check
+       passes, in 4 h 26 min. Views, netlists and ``runs/signoff.csv`` equal
+       to run 32's; four cell orientations of the clock tree stage differed
+       and were set again at routing (`Confirming clean run
+       <2026-12-25-confirming-run.rst>`_)

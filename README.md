@@ -11,43 +11,43 @@ five MAC lanes, nine SRAM macros and about 52,000 cells.
 
 The picture is the final database of run 32, drawn by
 `flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
-unit and lane, the clock tree, and signal wires by layer.
+unit and lane, the clock tree, and signal wires by layer. Run 34's GDS differs
+from run 32's only in its date fields.
 
-**Status.** The block is signed off as release 1.1 (below), not at HEAD.
-Run 32 was one `make signoff` of commit ca917f7 in a new checkout with an
-empty build folder, 4 h 44 min end to end. Its clock tree hangs each SRAM
-branch on a tree buffer within 60 um of the macro where one gives the lead,
-and its ECO stage measures the SRAM leads on extracted wires. Every own check
-passed, with the SRAM leads at 50.0 to 68.6 ps at FF (run 25: 33.9 to
-69.6 ps). Every sign-off check passed but `rebuilt`: the committed models
-were run 25's, and run 32's Liberty models differ from them (one more table
-template, and pin capacitances more than 1% apart); its LEF was equal.
-Commit 369a803 took run 32's views into `handoff/` and its figures into
-`runs/signoff.csv`, and run 33 (`signoff run --record` on run 32's folder at
-369a803, nothing rebuilt) gave **SIGNOFF PASS**, 29 checks, with `rebuilt`
-passing. A second clean `make signoff` of 369a803 or later, which must
-rebuild run 32's views, has not been run, so no single clean run has yet
-given SIGNOFF PASS with every own check passing. The ECO stage
-found one hold miss at FF (-10.7 ps, a scan input port into the first
-flip-flop of chain 5), added three buffers and routed every net again, which
-took 1 h 39 min of the run. See the [record of run 32](runs/2026-12-25-sram-leads.rst).
+**Status.** The block is signed off at five lanes by one clean run. Run 34
+was `make signoff` of commit f42e0f1 in a new checkout with an empty build
+folder, 4 h 26 min end to end, ECO included: `signoff run
+signoff/gordes_ulc.toml --record` gave **SIGNOFF PASS** (29 checks passed,
+`rebuilt` among them; frozen, antenna, levels and faults had nothing to
+judge), and every own check passed. Its flow is that of ca917f7 (run 32), and
+it rebuilt run 32's views byte for byte (LEF, both Liberty models,
+netlists), so its figures below are run 32's, which `--record` left
+unchanged in `runs/signoff.csv`. The clock tree hangs each SRAM branch on a
+tree buffer within 60 um of the macro where one gives the lead, and the ECO
+stage measures the SRAM leads on extracted wires: 50.0 to 68.6 ps at FF. The
+ECO stage found one hold miss at FF (-10.7 ps, a scan input port into the
+first flip-flop of chain 5), added three buffers and routed every net again,
+which took 1 h 41 min of the run. See the
+[record of run 34](runs/2026-12-25-confirming-run.rst) and that of
+[run 32](runs/2026-12-25-sram-leads.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 32, bench |
-| Core clock | 1.0 GHz at SS, both modes | setup +74.7 ps (func, SS), +413.0 ps (shift, SS) | 32, sign-off |
-| Hold | met at every corner | +3.6 ps at FF, +21.5 ps at SS | 32, sign-off |
-| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 255.3 to 320.7 ps at SS (36.4 ps from the mean of 284.3 ps), 169.2 to 226.6 ps at FF; SRAM leads 50.0 to 68.6 ps | 32, own clock report |
-| Clock edges | 60 ps at TT (sign-off) | 29.4 ps | 32, sign-off |
-| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 32, sign-off goals and own floorplan check |
-| Routing | 0 markers | 0 after six detailed-route iterations (121 min, 25.6 GB), and 0 after the ECO's six (99 min, 24.9 GB); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 32 route, ECO and sign-off |
-| SLVT share | at most 32% of cells | 27.01% | 32, own check |
-| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 32, sign-off |
-| Power | | 82.0 mW at TT on the workload (estimate, SRAMs from their Liberty) | 32, sign-off |
-| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,595 placed | 32, sign-off |
-| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 32, sign-off |
+| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles | 32 and 34, bench |
+| Core clock | 1.0 GHz at SS, both modes | setup +74.7 ps (func, SS), +413.0 ps (shift, SS) | 32 and 34, sign-off |
+| Hold | met at every corner | +3.6 ps at FF, +21.5 ps at SS | 32 and 34, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 255.3 to 320.7 ps at SS (36.4 ps from the mean of 284.3 ps), 169.2 to 226.6 ps at FF; SRAM leads 50.0 to 68.6 ps | 32 and 34, own clock report |
+| Clock edges | 60 ps at TT (sign-off) | 29.4 ps | 32 and 34, sign-off |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.90% at the floorplan | 32 and 34, sign-off goals and own floorplan check |
+| Routing | 0 markers | 0 after six detailed-route iterations (110 min, 24,737 MB peak), and 0 after the ECO's six (97 min, 24,779 MB); run 32 gave the same markers by iteration in 121 and 99 min; 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 34 route and ECO, 32 and 34 sign-off |
+| SLVT share | at most 32% of cells | 27.01% | 32 and 34, own check |
+| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 32 and 34, sign-off |
+| Power | | 82.0 mW at TT on the workload (estimate, SRAMs from their Liberty) | 32 and 34, sign-off |
+| Size | nearest 50,000 cells | 52,452 cells at synthesis, 55,595 placed | 32 and 34, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.5% lines, 98.6% branches, 29/30 and 20/20 | 32 and 34, sign-off |
 
-The figures are in `runs/signoff.csv` (run 32, `--record`, at ca917f7). The
+The figures are in `runs/signoff.csv` (run 32, `--record`, at ca917f7;
+run 34's `--record` at f42e0f1 wrote the same). The
 own checks of each run (scan flush, clock report, SLVT share, lane slack,
 unclocked registers, floorplan rules, four-state reset) are listed in its run
 record.
@@ -111,12 +111,15 @@ only for `make model`.
 
 ## Open items
 
-- A single clean `make signoff` has not given SIGNOFF PASS with every own
-  check passing. Run 32 (ca917f7) passed every own check and failed only
-  `rebuilt`, because the committed views were run 25's. A clean `make
-  signoff` of the commit that holds run 32's views, at another path, should
-  rebuild them exactly, as run 25 rebuilt run 24's clock tree. It takes
-  about 4 h 45 min and has not been run.
+- The clock tree stage does not repeat exactly: its last
+  `optimize_mirroring` left four cell orientations apart between runs 32 and
+  34, and two between two probe runs from one database. The step repeats
+  from a database read anew, so it depends on the state that the stage
+  leaves in memory. The routing stage's legalization set those orientations
+  again, and routing, views and figures came out equal; a repeatable clock
+  tree stage has not been built. The stage also reads `scan_chains.txt` and
+  writes its reordered chains over it, so a second run of the stage in one
+  folder reads its own output.
 - Hold at FF has 3.6 ps of margin (run 32), after the ECO stage's buffers.
   Extraction found -10.7 ps on `scan_in[5]` into the first flip-flop of
   chain 5, 25 ps worse than the global route's estimate, above its 15 ps
