@@ -98,3 +98,20 @@ The probe also showed that the clock tree stage reads ``scan_chains.txt``
 from the build folder and writes its reordered chains over it, so the stage
 run a second time in one folder reads its own output. A clean run is not
 affected, since placement writes the file before the stage runs.
+
+Release 1.2 (run 35)
+--------------------
+
+Commit ba6603e recorded run 34 and changed no flow, RTL, constraint or
+hand-off file. Run 35 is ``signoff run signoff/gordes_ulc.toml --release -D
+flow=build/flow`` on run 34's folder, its checkout moved to ba6603e, with
+nothing rebuilt:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gordes_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+ba6603e is release 1.2 (tag v1.2). The own checks were not run again on the
+unchanged database; run 34's stand.

@@ -458,3 +458,14 @@ cross an SRAM rest on its typical-only view and are estimates.
        to run 32's; four cell orientations of the clock tree stage differed
        and were set again at routing (`Confirming clean run
        <2026-12-25-confirming-run.rst>`_)
+   * - 35
+     - ba6603e, 2026-12-25 20:38
+     - release sign-off on run 34's folder
+     - +27.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 8,664
+     - ``signoff run --release``, nothing rebuilt: **SIGNOFF PASS**, 30
+       checks, ``rebuilt`` and ``record`` passing. Release 1.2 (tag v1.2)

@@ -14,7 +14,8 @@ The picture is the final database of run 32, drawn by
 unit and lane, the clock tree, and signal wires by layer. Run 34's GDS differs
 from run 32's only in its date fields.
 
-**Status.** The block is signed off at five lanes by one clean run. Run 34
+**Status.** The block is signed off at five lanes by one clean run, as
+release 1.2 (below). Run 34
 was `make signoff` of commit f42e0f1 in a new checkout with an empty build
 folder, 4 h 26 min end to end, ECO included: `signoff run
 signoff/gordes_ulc.toml --record` gave **SIGNOFF PASS** (29 checks passed,
@@ -54,19 +55,20 @@ record.
 
 ## Release
 
-Release 1.0 was commit 0a5e28b (tag v1.0), signed off on run 13's database.
-Release 1.1 is commit 20bea3b (tag v1.1), with the database of run 22
-(routed by run 15's `make signoff` at cee4e39, then ECO onward at 62937c5,
-whose flow scripts equal 20bea3b's). On it, `signoff run
-signoff/gordes_ulc.toml --release -D flow=build/flow` gave **SIGNOFF PASS**:
-30 checks passed, including `rebuilt` (the hand-off views against the
-rebuilt ones) and `record` (`runs/signoff.csv` against the run), four had
-nothing to judge (frozen, antenna, levels, faults), and no pending row is
-open, and every own check passed on that database. A single `make signoff`
-of 20bea3b from an empty folder has not been run. Run 15's, of cee4e39,
-failed only `rebuilt`, because its netlist's generated names carried the
-checkout's path (taken out since d4749f7). The release's hand-off views are
-those at tag v1.1. `handoff/` at HEAD holds run 32's, which are not released.
+Release 1.2 is commit ba6603e (tag v1.2), with the database of run 34, one
+clean `make signoff` of f42e0f1, whose flow, RTL, constraints and hand-off
+views equal ba6603e's (the later commit changes records and this file). On
+run 34's folder at ba6603e, `signoff run signoff/gordes_ulc.toml --release
+-D flow=build/flow` gave **SIGNOFF PASS**: 30 checks passed, including
+`rebuilt` (the hand-off views against the rebuilt ones) and `record`
+(`runs/signoff.csv` against the run), four had nothing to judge (frozen,
+antenna, levels, faults), and no pending row is open (run 35). Every own
+check passed in run 34. The release's hand-off views are those in `handoff/`
+at tag v1.2, run 32's and run 34's alike.
+
+Release 1.1 was commit 20bea3b (tag v1.1), signed off on the database of run
+22 (run 15's routing, ECO onward at 62937c5) with no single clean run behind
+it; release 1.0 was commit 0a5e28b (tag v1.0), on run 13's database.
 
 ## Using it
 
