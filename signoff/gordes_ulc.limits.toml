@@ -102,3 +102,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.99
 max = 2.01
+
+# outline fixed at the five-lane RTL freeze: 53% starting utilization, 250.02 x 125.01 um
+[[goal]]
+figure = "die_area_um2"
+min = 31254
+max = 31256

@@ -12,7 +12,7 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
-# Modes: scan_en held by case analysis in each
+# Modes: scan_en held at 0 in func and free in shift
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -106,11 +106,6 @@ max = 250.03
 figure = "die_height_um"
 min = 125.00
 max = 125.02
-
-[[goal]]
-figure = "die_area_um2"
-min = 31254
-max = 31256
 
 
 # Hand-off views kept in the repository, held to the ones built from the final database
