@@ -95,10 +95,14 @@ module ulc_ahb_slave (
             // Hold the data phase of an access taken in the last reset cycles.
             // One taken before the reset began is abandoned with the master,
             // so hreadyout stays high from the first edge of the reset.
+            // captured and reset_held have no reset and are arbitrary at the
+            // first edge after power-up, so a held data phase goes on only
+            // while hready is low. hready is high while every slave is in
+            // reset and low only while this slave extends its own data phase.
             br_req <= 1'b0;
             hresp <= 1'b0;
             hrdata <= 32'd0;
-            if ((start | captured) & reset_held) begin
+            if (reset_held & (start | (captured & ~hready))) begin
                 state <= STATE_DATA;
                 hreadyout <= 1'b0;
             end else begin

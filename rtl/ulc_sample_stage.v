@@ -206,6 +206,11 @@ module ulc_sample_stage (
         end
     end
 
+    // Head leaves its position
+    wire head_moved;
+
+    assign head_moved = head_valid_q & (~head_valid | (head_pos != head_q));
+
     // Beat at the FIFO output
     wire         beat_valid;
     wire [127:0] beat_data;
@@ -232,6 +237,7 @@ module ulc_sample_stage (
     reg  [39:0]  slot_done;
     reg  [4:0]   slot_behind;
     reg  [4:0]   slot_fresh;
+    reg  [4:0]   head_match;
 
     reg          release_q;
     reg  [2:0]   release_slot;
@@ -401,7 +407,10 @@ module ulc_sample_stage (
                 end else if (slot_finish[s]) begin
                     slot_state[2*s +: 2] <= SLOT_COMPLETE;
                 end
-                slot_behind[s] <= head_valid_q & behind_window(slot_tag[13*s +: 13], window_low, head_q, window_wrap);
+                // Count the slot that the head leaves as behind it. An issued slot is
+                // active by then, so only a skipped one drops, even with no head left.
+                slot_behind[s] <= (head_valid_q & behind_window(slot_tag[13*s +: 13], window_low, head_q, window_wrap))
+                                | (head_match[s] & head_moved);
             end
             slot_fresh <= slot_alloc;
             release_q <= rd_valid & rd_release;
@@ -431,7 +440,6 @@ module ulc_sample_stage (
     end
 
     // Head PRB lookup and skip rule
-    reg  [4:0] head_match;
     reg  [7:0] head_done;
     reg  [7:0] group_ahead;
     integer    y;
