@@ -46,10 +46,12 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 if {$sdc_mode eq "func"} {
     # Hold scan_en low: functional operation never shifts, and every clock gate follows its enable
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-    # Hold scan_en high: every chain shifts and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
 }
+
+# Shift mode leaves scan_en free with its input delay below. Held at 1, it would make every clock
+# gate's CLK to GCLK arc constant, so that no register behind a gate is clocked and no scan_en path
+# is timed. Free, the scan paths, the functional paths and scan_en itself are all timed at the shift
+# period.
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

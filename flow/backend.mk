@@ -58,6 +58,9 @@ own-checks: $(FLOW_DIR)/final.spef
 	$(CHECK) scripts/vt_share.tcl || status=1; \
 	$(CHECK) scripts/lane_slack.tcl || status=1; \
 	$(CHECK) scripts/unclocked.tcl || status=1; \
+	for mode in func shift; do \
+	  CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SDC=constraints/$$mode.sdc $(CHECK) scripts/unclocked.tcl || status=1; \
+	done; \
 	$(CHECK) scripts/check_floorplan.tcl || status=1; \
 	scripts/reset_xsim.sh || status=1; \
 	exit $$status

@@ -1,8 +1,9 @@
 # Unclocked registers in the flow's session
 
 # Usage: openroad -exit scripts/unclocked.tcl, on FLOW_DIR/cts.odb with the flow's SDC unless CHECK_DB
-# and CHECK_SDC say otherwise. The flow leaves scan_en free, so that every clock gate passes its clock
-# and every register behind one gets hold repair (review finding R8).
+# and CHECK_SDC say otherwise. make own-checks also runs it on the final database with each sign-off
+# mode's SDC. A clock gate whose enable or test enable is held at 1 passes no clock edge in the timer,
+# so a mode that held scan_en at 1 would leave every register behind a gate unclocked.
 source scripts/load_layout.tcl
 load_layout cts.odb constraints/gordes_ulc.sdc
 
