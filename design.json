@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
+      "+test=sample_order",
       "+test=slots +seed=3",
       "+test=errors +seed=4",
       "+test=skip +seed=5",

@@ -77,7 +77,8 @@ module gordes_ulc_tb;
     wire          m_layer_tvalid;
     logic         m_layer_tready;
 
-    // AHB master, forced idle while hresetn is low
+    // AHB master, forced idle while hresetn is low. hready is high while the bus is
+    // in reset, because every slave then drives hreadyout high.
     logic        m_hsel;
     logic [11:0] haddr;
     logic [1:0]  m_htrans;
@@ -89,7 +90,7 @@ module gordes_ulc_tb;
     wire         hreadyout;
     wire         hresp;
     wire [31:0]  hrdata;
-    wire         hready = hreadyout;
+    wire         hready = hresetn ? hreadyout : 1'b1;
 
     // scan
     logic       scan_en;
@@ -225,6 +226,15 @@ module gordes_ulc_tb;
     bit [31:0] data_seed;
     bit realistic;
     bit vec_mode;
+
+    // seed every random stream
+    task automatic seed_streams(input int value);
+        rng_test = 32'h9e3779b9 ^ value;
+        rng_fft = 32'h85ebca6b ^ (value * 7);
+        rng_sink = 32'hc2b2ae35 ^ (value * 13);
+        rng_fh = 32'h27d4eb2f ^ (value * 31);
+        data_seed = mix(value + 32'h51ed270b);
+    endtask
 
     // loop bounds held in variables, so that the simulator keeps these loops rolled
     int antenna_count;
@@ -733,6 +743,14 @@ module gordes_ulc_tb;
     bit exp_sample_length;
     int sample_beats_in;
 
+    // sample order, random or alternating by phases of fft_phase_cycles
+    localparam int ORDER_RANDOM = 0;
+    localparam int ORDER_ALTERNATE = 1;
+    int fft_order;
+    int fft_spread;
+    int fft_phase_cycles;
+    longint fft_order_start;
+
     function automatic int fft_min_next();
         int m;
         m = grp_next[0];
@@ -744,11 +762,14 @@ module gordes_ulc_tb;
         return m;
     endfunction
 
+    // A group starts list entry i once no group's next entry lies before i - fft_spread. With a spread
+    // of 2 the group furthest ahead starts a PRB two ahead of the one that the group furthest behind
+    // sends next.
     function automatic bit fft_can_start(input int g);
         int i;
         i = grp_next[g];
         return fft_run && i < fft_list.size() && i < grp_stop[g]
-               && fft_min_next() >= i - 1;
+               && fft_min_next() >= i - fft_spread;
     endfunction
 
     task automatic fft_skip_omitted();
@@ -766,6 +787,30 @@ module gordes_ulc_tb;
         return grp_beat[g] == 6 && grp_entry[g] == grp_pause[g];
     endfunction
 
+    // beats that a group has sent or started of the list, 12 a PRB
+    function automatic int fft_progress(input int g);
+        if (grp_beat[g] >= 0) begin
+            return 12 * grp_entry[g] + grp_beat[g];
+        end
+        return 12 * grp_next[g];
+    endfunction
+
+    // In alternating order the group furthest ahead sends first in even phases and the
+    // group furthest behind in odd ones, the lowest group number winning a tie.
+    function automatic int fft_alternate(input int candidates [0:7], input int n);
+        bit ahead;
+        int best;
+        ahead = ((cycle - fft_order_start) / fft_phase_cycles) % 2 == 0;
+        best = candidates[0];
+        for (int i = 1; i < n; i++) begin
+            if (ahead ? fft_progress(candidates[i]) > fft_progress(best)
+                      : fft_progress(candidates[i]) < fft_progress(best)) begin
+                best = candidates[i];
+            end
+        end
+        return best;
+    endfunction
+
     function automatic int fft_choose();
         int candidates [0:7];
         int n;
@@ -778,6 +823,9 @@ module gordes_ulc_tb;
         end
         if (n == 0) begin
             return -1;
+        end
+        if (fft_order == ORDER_ALTERNATE) begin
+            return fft_alternate(candidates, n);
         end
         if (fft_gap_percent > 0 && pick(rng_fft, 0, 99) < fft_gap_percent) begin
             return -1;
@@ -1091,7 +1139,8 @@ module gordes_ulc_tb;
     int core_resets;
     bit core_window;
     int core_release_edges;
-    bit ahb_window;
+    int ahb_window;
+    int ahb_reset_edges;
     int reset_checks;
 
     task automatic core_reset_assert();
@@ -1143,17 +1192,20 @@ module gordes_ulc_tb;
         end
     end
 
-    // hreadyout high and hresp OKAY while hresetn is low
+    // Check hreadyout and hresp just after every hclk edge that finds hresetn low, the
+    // first one included. This also runs before bench_live, so that the power-up reset is
+    // checked from its first edge.
     always @(posedge hclk) begin
-        if (bench_live && !finished) begin
-            if (!hresetn) begin
-                if (ahb_window && (!hreadyout || hresp)) begin
-                    fail($sformatf("during AHB reset: hreadyout %b hresp %b", hreadyout, hresp));
-                end
-                ahb_window = 1;
-            end else begin
-                ahb_window = 0;
+        if (!hresetn && !finished) begin
+            ahb_window = ahb_window + 1;
+            #(0.1);
+            ahb_reset_edges = ahb_reset_edges + 1;
+            if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+                fail($sformatf("hclk edge %0d of an AHB reset: hreadyout %b hresp %b, expected 1 and 0", ahb_window,
+                               hreadyout, hresp));
             end
+        end else begin
+            ahb_window = 0;
         end
     end
 
@@ -1192,6 +1244,12 @@ module gordes_ulc_tb;
     real ahb_sample_ns;
     real ahb_reset_fall_ns;
     real last_core_edge_ns;
+
+    real last_hclk_edge_ns;
+
+    always @(posedge hclk) begin
+        last_hclk_edge_ns = now_ns();
+    end
 
     always @(posedge core_clk) begin
         last_core_edge_ns = now_ns();
@@ -1753,9 +1811,86 @@ module gordes_ulc_tb;
         endtask
 
         // ------------------------------------------------------------------
+        // run: one-PRB sections at full rate with the alternating sample order
+
+        static task test_sample_order();
+            int prbs;
+            int skip;
+            int late;
+            int longest;
+            real rate;
+            bit [31:0] v;
+            prbs = 182;
+            skip = 10;
+            realistic = 1;
+            start_core(0);
+            load_sets(32'h0000000f);
+            progress("sets 0 to 3 loaded");
+
+            // fill the five staging slots before any descriptor
+            fft_add(0, 0, 0, 90);
+            fft_add(0, 1, 0, 90);
+            fft_order = ORDER_ALTERNATE;
+            fft_spread = 2;
+            fft_order_start = cycle;
+            fft_run = 1;
+            for (int i = 0; i < 50; i++) begin
+                reg_read(STATUS, v);
+                if (v[12:8] == 5'h1f) begin
+                    break;
+                end
+            end
+            if (v[12:8] != 5'h1f) begin
+                fail($sformatf("STATUS %h, five staging slots never held", v));
+            end
+            progress($sformatf("five PRBs staged, groups %0d to %0d beats in", fft_progress(0), fft_progress(7)));
+
+            // one-PRB sections of four layers, sets 0 to 3 in turn
+            progress($sformatf("%0d one-PRB sections, the group furthest ahead and then the one furthest behind first for %0d cycles each",
+                               prbs, fft_phase_cycles));
+            section_cycles.delete();
+            section_timing = 1;
+            for (int k = 0; k < prbs; k++) begin
+                add_desc(0, k / 91, k % 91, 1, 4, k % 4);
+            end
+            wait_outputs(prb_limit(3000, prbs), "alternating order");
+            section_timing = 0;
+            wait_core(50);
+
+            // check the rate that the lane count promises, after the first ten PRBs
+            if (section_cycles.size() != prbs) begin
+                fail($sformatf("alternating order: %0d PRBs out, %0d sent", section_cycles.size(), prbs));
+            end else begin
+                rate = real'(section_cycles[prbs - 1] - section_cycles[skip]) / real'(prbs - 1 - skip);
+                late = 0;
+                longest = 0;
+                for (int i = skip + 1; i < prbs; i++) begin
+                    if (section_cycles[i] - section_cycles[i - 1] > PRB_CYCLES) begin
+                        late = late + 1;
+                    end
+                    if (section_cycles[i] - section_cycles[i - 1] > longest) begin
+                        longest = int'(section_cycles[i] - section_cycles[i - 1]);
+                    end
+                end
+                progress($sformatf("alternating order: %0.2f cycles a PRB after the first %0d, %0d lanes promise %0d", rate,
+                                   skip, LANES, PRB_CYCLES));
+                progress($sformatf("alternating order: %0d PRBs later than %0d cycles after the previous one, at most %0d",
+                                   late, PRB_CYCLES, longest));
+                if (rate > PRB_CYCLES) begin
+                    fail($sformatf("alternating order: %0.2f cycles a PRB, more than the %0d that %0d lanes promise", rate,
+                                   PRB_CYCLES, LANES));
+                end
+            end
+            reg_check(PRB_COUNT, prbs, 32'hffffffff, "PRB_COUNT after the alternating order");
+            reg_check(PRB_SKIP_COUNT, 0, 32'hffffffff, "PRB_SKIP_COUNT after the alternating order");
+            reg_check(LANE_STALL_COUNT, 0, 32'hffffffff, "LANE_STALL_COUNT after the alternating order");
+            check_error_flags(0, 32'hf, "alternating order");
+        endtask
+
+        // ------------------------------------------------------------------
         // run: mixed layer counts and backpressure
 
-        static task test_mixed();
+        static task mixed_pass(input int slot);
             int set;
             int prb;
             int count;
@@ -1776,7 +1911,7 @@ module gordes_ulc_tb;
             sink_percent = 60;
             fft_gap_percent = 10;
             fft_lead_percent = 50;
-            fft_add(0, 3, 0, 47);
+            fft_add(slot, 3, 0, 47);
             prb = 0;
             k = 0;
             while (prb < 48) begin
@@ -1785,7 +1920,7 @@ module gordes_ulc_tb;
                     count = 48 - prb;
                 end
                 set = pick(rng_test, 0, 7);
-                add_desc(0, 3, prb, count, pick(rng_test, 1, 4), set);
+                add_desc(slot, 3, prb, count, pick(rng_test, 1, 4), set);
                 prb = prb + count;
                 k = k + 1;
 
@@ -1802,8 +1937,8 @@ module gordes_ulc_tb;
             progress("four layers, m_layer_tready alternating");
             sink_mode = SINK_ALTERNATE;
             fft_gap_percent = 0;
-            fft_add(0, 4, 0, 7);
-            add_desc(0, 4, 0, 8, 4, 1);
+            fft_add(slot, 4, 0, 7);
+            add_desc(slot, 4, 0, 8, 4, 1);
             wait_outputs(prb_limit(2000, 8), "alternating ready");
             total = total + 8;
 
@@ -1813,8 +1948,8 @@ module gordes_ulc_tb;
                 sink_mode = SINK_HOLD;
                 sink_hold = holds[h];
                 sink_state = 0;
-                fft_add(0, 5 + h, 0, 5);
-                add_desc(0, 5 + h, 0, 6, 4, 2 + h);
+                fft_add(slot, 5 + h, 0, 5);
+                add_desc(slot, 5 + h, 0, 6, 4, 2 + h);
                 wait_outputs(prb_limit(2000, 6), $sformatf("hold %0d", holds[h]));
                 total = total + 6;
             end
@@ -1822,18 +1957,18 @@ module gordes_ulc_tb;
             // a hold longer than a PRB makes the lanes wait for an output half
             progress("four layers, m_layer_tready low for 700 cycles at the start of each drain");
             sink_hold = 700;
-            fft_add(0, 9, 0, 3);
-            add_desc(0, 9, 0, 4, 4, 6);
+            fft_add(slot, 9, 0, 3);
+            add_desc(slot, 9, 0, 4, 4, 6);
             wait_outputs(prb_limit(4000, 4), "hold 700");
             total = total + 4;
             sink_mode = SINK_READY;
 
             // a set loaded just before the descriptor that names it
             progress("descriptor right behind its weight packet");
-            fft_add(0, 10, 0, 1);
+            fft_add(slot, 10, 0, 1);
             wait_fft_idle(5000, "staged PRBs");
             fh_push_weight(9, 65);
-            add_desc(0, 10, 0, 2, 3, 9);
+            add_desc(slot, 10, 0, 2, 3, 9);
             wait_outputs(prb_limit(2000, 2), "fresh set");
             total = total + 2;
             wait_core(50);
@@ -1857,6 +1992,16 @@ module gordes_ulc_tb;
             end
             reg_check(PRB_SKIP_COUNT, 0, 32'hffffffff, "PRB_SKIP_COUNT");
             check_error_flags(0, 32'hf, "mixed");
+        endtask
+
+        // the sequence with the run's seed in slot 0, then with the next seed in slot 1
+        static task test_mixed();
+            progress($sformatf("slot 0, seed %0d", seed));
+            mixed_pass(0);
+            seed_streams(seed + 1);
+            reg_write(CTRL, 32'h3);
+            progress($sformatf("slot 1, seed %0d, counters cleared", seed + 1));
+            mixed_pass(1);
         endtask
 
         // ------------------------------------------------------------------
@@ -2049,6 +2194,91 @@ module gordes_ulc_tb;
             reset_groups_apart(3, 5, 0);
             reset_groups_apart(4, 6, 1);
             reset_dropped_only(5, 7);
+            skip_as_last(8, 40);
+        endtask
+
+        // check the staging slots held when no descriptor is queued
+        static task check_slots_held(input int expected, input string what);
+            bit [31:0] value;
+            reg_read(STATUS, value);
+            if ($countones(value[12:8]) != expected || value[6:0] != 0 || value[13]) begin
+                fail($sformatf("%s: STATUS %h, %0d staging slots held and queue level %0d, expected %0d slots and an empty queue",
+                               what, value, $countones(value[12:8]), value[6:0], expected));
+            end
+        endtask
+
+        // Core reset, then a descriptor of one PRB v that group 7 leaves out, and nothing else queued.
+        // Groups 0 to 6 deliver v before any group starts v + 1, because a packet for v that began only
+        // after the skip would lie behind no head and be kept. Then a descriptor of PRBs v + 2 and v + 3,
+        // both left out by group 7, and skipped together when it starts v + 4.
+        static task skip_as_last(input int symbol, input int v);
+            int first;
+            string what;
+            what = $sformatf("symbol %0d, PRB %0d skipped as the last PRB of the only descriptor", symbol, v);
+            progress($sformatf("%s, core reset", what));
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = fft_list.size();
+            end
+            reset_offset();
+            core_reset_pulse();
+            wait_core(10);
+            wait_bridge(what);
+            start_core(0);
+            load_sets(32'h00000008);
+            add_desc(0, symbol, v, 1, 4, 3);
+            wait_fh_idle(1000, what);
+
+            // PRBs v to v + 5, behind a PRB that every group sends first and the block drops
+            fft_needs_prime = 1;
+            fft_add(0, symbol, v, v + 5);
+            first = fft_list.size() - 6;
+            fft_spoil(0, symbol, v, 8'h80, 8'h00, 8'h00);
+            fft_spoil(0, symbol, v + 2, 8'h80, 8'h00, 8'h00);
+            fft_spoil(0, symbol, v + 3, 8'h80, 8'h00, 8'h00);
+
+            // groups 0 to 6 send v, group 7 sends nothing
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first + 1;
+            end
+            wait_fft_idle(2000, what);
+            wait_core(50);
+            reg_check(PRB_SKIP_COUNT, 0, 32'hffffffff, {what, ": PRB_SKIP_COUNT before group 7 moves on"});
+
+            // every group sends v + 1, so v is skipped and v + 1 stays held
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first + 2;
+            end
+            wait_fft_idle(2000, what);
+            wait_core(100);
+            progress($sformatf("%s: PRB %0d skipped, PRB %0d held without a descriptor", what, v, v + 1));
+            reg_check(PRB_SKIP_COUNT, 1, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
+            reg_check(PRB_COUNT, 0, 32'hffffffff, {what, ": PRB_COUNT"});
+            reg_check(ERROR, 32'h2, 32'hf, {what, ": ERROR"});
+            check_slots_held(1, what);
+
+            // two PRBs skipped as one descriptor's last two, with v + 1 dropped behind its head
+            what = $sformatf("symbol %0d, PRBs %0d and %0d skipped as the last PRBs of the only descriptor", symbol, v + 2,
+                             v + 3);
+            progress(what);
+            add_desc(0, symbol, v + 2, 2, 4, 3);
+            wait_fh_idle(1000, what);
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first + 4;
+            end
+            wait_fft_idle(2000, what);
+            wait_core(50);
+            reg_check(PRB_SKIP_COUNT, 1, 32'hffffffff, {what, ": PRB_SKIP_COUNT before group 7 moves on"});
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first + 6;
+            end
+            wait_fft_idle(2000, what);
+            wait_core(100);
+            reg_check(PRB_SKIP_COUNT, 3, 32'hffffffff, {what, ": PRB_SKIP_COUNT"});
+            reg_check(PRB_COUNT, 0, 32'hffffffff, {what, ": PRB_COUNT"});
+            check_slots_held(2, what);
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = 1 << 30;
+            end
         endtask
 
         // send PRBs 0 to p - 1 of a symbol, then leave the groups where the list entries say
@@ -2440,6 +2670,41 @@ module gordes_ulc_tb;
             end
         endtask
 
+        // A write in the first cycle after hresetn rises, cut by a second AHB reset in its first data
+        // cycle, while the slave still holds that data phase. hreadyout must be high from the first hclk
+        // edge of the second reset, and the write is dropped because no request was raised.
+        static task ahb_reset_in_held_phase(input bit [31:0] value, input bit [31:0] prior);
+            bit [31:0] d;
+            bit e;
+            bit [31:0] fork_data;
+            bit fork_error;
+            bit fork_aborted;
+            int outcome;
+            ahb_reset_fall();
+            #(ahb_reset_ns);
+            @(posedge hclk);
+            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            hresetn = 1'b1;
+            fork
+                ahb_transfer(1, FIRST_PRB, value, 3'b010, 0, fork_data, fork_error, fork_aborted);
+            join_none
+            @(posedge hclk);
+            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            progress($sformatf("hresetn %0.2f ns into the held data phase of a write in the first cycle after an AHB reset",
+                               now_ns() - last_hclk_edge_ns));
+            ahb_reset_fall();
+            #(ahb_reset_ns);
+            cut_write_outcome(outcome);
+            if (outcome != CUT_DROPPED) begin
+                fail($sformatf("write cut in its held data phase has outcome %0d, expected dropped", outcome));
+            end
+            ahb_release_with_access(0, FIRST_PRB, 0, d, e);
+            if (e || d[8:0] != prior[8:0]) begin
+                fail($sformatf("FIRST_PRB reads %h ERROR %b after a write of %h cut in its held data phase, expected %h",
+                               d[8:0], e, value[8:0], prior[8:0]));
+            end
+        endtask
+
         // A write of FIRST_PRB from an idle bridge, cut by hresetn halfway between its request edge and the
         // next core_clk edge (place 0), or half a core cycle (place 1) or one and a half (place 2) after it.
         static task cut_write(input bit [31:0] value, input int place, input bit [31:0] prior);
@@ -2539,6 +2804,7 @@ module gordes_ulc_tb;
                 prior = value;
 
                 ahb_release_unmapped();
+                ahb_reset_in_held_phase((i * 29 + 200) & 32'h1ff, prior);
             end
 
             // writes cut between the bridge request and the core's first look at it, and after that
@@ -3226,6 +3492,10 @@ module gordes_ulc_tb;
         fft_run = 0;
         fft_gap_percent = 0;
         fft_lead_percent = 0;
+        fft_order = ORDER_RANDOM;
+        fft_spread = 1;
+        fft_phase_cycles = 900;
+        fft_order_start = 0;
         fft_pending = 0;
         fft_group = 0;
         exp_sample_length = 0;
@@ -3244,6 +3514,7 @@ module gordes_ulc_tb;
         core_window = 0;
         core_release_edges = 0;
         ahb_window = 0;
+        ahb_reset_edges = 0;
         reset_checks = 0;
         held = 0;
         held_beat = 0;
@@ -3253,6 +3524,7 @@ module gordes_ulc_tb;
         ahb_sample_ns = -1.0;
         ahb_reset_fall_ns = -1.0;
         last_core_edge_ns = 0.0;
+        last_hclk_edge_ns = 0.0;
         cut_phase = -1.0;
         for (int g = 0; g < group_count; g++) begin
             grp_next[g] = 0;
@@ -3281,8 +3553,8 @@ module gordes_ulc_tb;
         end
 
         // ports
-        core_rst_n = 1'b0;
-        hresetn = 1'b0;
+        core_rst_n = 1'b1;
+        hresetn = 1'b1;
         s_sample_tvalid = 1'b0;
         s_sample_tdata = 0;
         s_sample_tuser = 0;
@@ -3301,6 +3573,12 @@ module gordes_ulc_tb;
         scan_en = 1'b0;
         scan_in = 8'd0;
 
+        // Drop both resets 0.1 ns in, before the first clock edge. The fall asserts every
+        // asynchronous reset whatever state the registers start in.
+        #(0.1);
+        core_rst_n = 1'b0;
+        hresetn = 1'b0;
+
         // plusargs
         test_name = "workload";
         if ($value$plusargs("test=%s", test_name)) begin
@@ -3308,11 +3586,7 @@ module gordes_ulc_tb;
         seed = 1;
         if ($value$plusargs("seed=%d", seed)) begin
         end
-        rng_test = 32'h9e3779b9 ^ seed;
-        rng_fft = 32'h85ebca6b ^ (seed * 7);
-        rng_sink = 32'hc2b2ae35 ^ (seed * 13);
-        rng_fh = 32'h27d4eb2f ^ (seed * 31);
-        data_seed = mix(seed + 32'h51ed270b);
+        seed_streams(seed);
         progress($sformatf("run %s, seed %0d, core period %0.3f ns, hclk period %0.3f ns, %0d lanes, %0d cycles a PRB",
                            test_name, seed, core_period, hclk_period, LANES, PRB_CYCLES));
         if (core_period <= 0.0) begin
@@ -3328,8 +3602,8 @@ module gordes_ulc_tb;
                 watchdog_prbs = 112;
             end
             "mixed": begin
-                watchdog_fixed = 7000;
-                watchdog_prbs = 83;
+                watchdog_fixed = 14000;
+                watchdog_prbs = 166;
             end
             "slots": begin
                 watchdog_fixed = 6000;
@@ -3340,7 +3614,7 @@ module gordes_ulc_tb;
                 watchdog_prbs = 16;
             end
             "skip": begin
-                watchdog_fixed = 7000;
+                watchdog_fixed = 10000;
                 watchdog_prbs = 71;
             end
             "core_reset": begin
@@ -3363,6 +3637,10 @@ module gordes_ulc_tb;
                 watchdog_fixed = 2000;
                 watchdog_prbs = 28;
             end
+            "sample_order": begin
+                watchdog_fixed = 5000;
+                watchdog_prbs = 190;
+            end
             default: begin
                 watchdog_fixed = 1000;
                 watchdog_prbs = 0;
@@ -3373,7 +3651,7 @@ module gordes_ulc_tb;
         ahb_reset_ns = (4.0 * hclk_period > 4.0 * core_period) ? 4.0 * hclk_period : 4.0 * core_period;
 
         // power-up reset at minimum length
-        #(5.0);
+        #(4.9);
         bench_live = 1;
         #(ahb_reset_ns);
         hresetn = 1'b1;
@@ -3404,13 +3682,15 @@ module gordes_ulc_tb;
             Steps::test_registers();
         end else if (test_name == "vectors") begin
             Steps::test_vectors();
+        end else if (test_name == "sample_order") begin
+            Steps::test_sample_order();
         end else begin
             fail($sformatf("unknown run %s", test_name));
         end
 
         sb_final();
-        progress($sformatf("%0d PRBs and %0d layer packets checked, %0d sample beats in, %0d reset-window edges checked, %0d held beats checked",
-                           prbs_out, layers_out, sample_beats_in, reset_checks, axi_checks));
+        progress($sformatf("%0d PRBs and %0d layer packets checked, %0d sample beats in, %0d reset-window edges checked, %0d AHB reset edges checked, %0d held beats checked",
+                           prbs_out, layers_out, sample_beats_in, reset_checks, ahb_reset_edges, axi_checks));
         finish_bench();
     end
 

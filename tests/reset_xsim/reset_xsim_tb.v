@@ -87,6 +87,22 @@ module reset_xsim_tb;
         end
     endtask
 
+    // AHB response from the first hclk edge of the reset. An if whose condition is unknown takes
+    // its else arm here, so a register without reset that picks the arm in the RTL can go unseen.
+    // The testbench checks the same edge from random and all-ones starts in gate simulation.
+    initial begin
+        wait (hclk_on);
+        @(posedge hclk);
+        #0.1;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+            $display("FAIL first hclk edge of reset: hreadyout %b hresp %b, expected 1 and 0", hreadyout, hresp);
+            errors = errors + 1;
+        end
+        else begin
+            $display("reset_xsim: hreadyout 1 and hresp 0 from the first hclk edge of reset");
+        end
+    end
+
     initial begin
         // assert both resets before any clock edge
         core_rst_n = 1'bx;
