@@ -62,7 +62,9 @@ S1 to S6 from the second.
      - ``test=workload`` at the chosen lane count. The seven-lane variant
        (``signoff/gordes_ulc_lanes7.toml``, ``make lanes7``), whose workload
        keeps ``prb_cycles`` at 224 with no lane stall. The bank pipeline
-       model.
+       model. ``test=sample_order``, the alternating sample order, misses
+       224 at seven lanes (specification, Rates) and stays in as a listed
+       miss.
    * - R6
      - A 12 um channel between two weight banks cannot hold the write rows,
        read registers and hold buffers of a bank pair.
@@ -84,10 +86,15 @@ S1 to S6 from the second.
      - A flow session with ``scan_en`` held at 1 leaves every gated register
        unclocked, so shift paths get no hold repair.
      - medium
-     - The flow reads one SDC with ``scan_en`` free. Case analysis stands
-       only in the sign-off mode SDCs.
+     - The flow reads one SDC with ``scan_en`` free, and sign-off's
+       ``shift`` mode leaves it free with its shift input delay. Only
+       ``func`` holds it, at 0, by case analysis.
      - Count of unclocked registers in the flow session after the clock
-       tree. Sign-off timing in ``shift`` at FF.
+       tree, and on the final extraction with each sign-off mode's SDC,
+       which must be 0 (shift: FIGURE-PENDING). Sign-off timing in
+       ``shift`` at SS and FF, which also times ``scan_en`` to every SE pin
+       and clock gate test enable (setup FIGURE-PENDING, hold
+       FIGURE-PENDING).
    * - R9
      - A cell ceiling of twice the estimate was thought impossible to set.
      - none
@@ -110,9 +117,10 @@ S1 to S6 from the second.
      - high
      - A PRB is skipped, with an error count, once some group has started a
        later position while its part of that PRB is missing.
-     - ``test=skip``, reset between packets and staggered groups, and three
+     - ``test=skip``, reset between packets and staggered groups, three
        core resets with the groups apart, one of which only dropped beats
-       reveal.
+       reveal, and PRBs skipped as the last of the only queued descriptor,
+       whose slots must be freed.
    * - S3
      - Handshake outputs that fall asynchronously with ``core_rst_n`` reach
        the neighbours' stream registers at an arbitrary point of the cycle.
@@ -127,8 +135,14 @@ S1 to S6 from the second.
        acknowledged while the slave is still in reset, and is lost.
      - high
      - The address-phase registers have no reset, and the data phase is
-       extended until the slave's internal reset has ended.
-     - ``test=ahb_reset``, write and read back in the first cycle.
+       extended until the slave's internal reset has ended. An extension
+       carried from an earlier cycle goes on only while ``hready`` is low, so
+       ``hreadyout`` is high from the first ``hclk`` edge of every AHB reset,
+       power-up included.
+     - ``test=ahb_reset``, write and read back in the first cycle, and an
+       AHB reset in the extended data phase. Every run checks ``hreadyout``
+       from the first ``hclk`` edge of the power-up reset, and the four-state
+       reset simulation checks that edge too.
    * - S5
      - Delaying the SRAM clock by 60 ps makes the SRAM input hold worse by
        the same amount on every one of the 990 macro inputs.
@@ -184,7 +198,9 @@ bench also runs at six lanes (``signoff/gordes_ulc_lanes6.toml``,
        cycles apart.
      - ``test=workload``, figure ``bench_prb_cycles`` against the goal of
        at most 320. The bench runs of the three configurations gave 320,
-       256 and 224 at five, six and seven lanes.
+       256 and 224 at five, six and seven lanes. ``test=sample_order`` holds
+       320 at five lanes and misses at six and seven (specification, Rates),
+       listed misses.
    * - L2
      - The outline was fixed at RTL freeze from the six-lane netlist. Five
        lanes remove one lane of about 640 um2, so that die would start at

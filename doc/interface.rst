@@ -146,14 +146,18 @@ PRBs in increasing position order. The groups may be up to two PRBs apart.
 
 A PRB is complete when all eight groups have delivered all 12 beats. Five PRBs
 can be held at once. When all five are occupied and a packet for a sixth
-position starts, ``s_sample_tready`` falls until a PRB is released. TREADY is
-also low while ``enable`` is 0, and while the core is in reset.
+position starts, ``s_sample_tready`` falls until a PRB is released. While no
+descriptor is queued, no packet lies behind a head, so staging keeps every
+packet, and a sixth position holds ``s_sample_tready`` low until a descriptor
+arrives. Keep a valid descriptor queued ahead of the samples. TREADY is also
+low while ``enable`` is 0, and while the core is in reset.
 
 A sample packet is dropped, and still accepted at full rate, in these cases:
 
 * its position is behind the head descriptor's next PRB (see below)
 * it is the first packet of its group after a core reset, because the FFT
-  bank is not reset with the core and may resume in the middle of a packet
+  bank is not reset with the core and may resume in the middle of a packet.
+  Its length is not checked, and it sets no flag
 * TLAST arrives on a beat other than subcarrier 11, or subcarrier 11 comes
   without TLAST. The packet is discarded up to and including its TLAST, the
   group's part of that PRB is not delivered, and the ``sample_length`` error
@@ -198,8 +202,12 @@ TLAST high:
 
 A descriptor that breaks any of these rules, or has TLAST low, is dropped when
 it is received. It sets the ``descriptor`` error flag and increments
-``DESC_ERROR_COUNT``. A valid descriptor enters a 64-entry queue. When the
-queue is full, ``s_desc_tready`` is low.
+``DESC_ERROR_COUNT``. A valid descriptor enters a 64-entry queue. Once the
+queue holds 64 descriptors, the port takes at most five more descriptors,
+valid or not, and then holds ``s_desc_tready`` low until the queue has room.
+Those descriptors wait in the input pipeline and are then checked and queued
+in order, so none is lost. ``s_desc_tready`` is low while ``enable`` is 0 and
+while the core is in reset.
 
 A weight packet is 65 beats with TLAST on the last: a header beat with the set
 number in bits ``[4:0]``, then two beats for each antenna from 0 to 31. The
@@ -247,7 +255,9 @@ A PRB is skipped when some antenna group has started a packet at a position
 ahead of it while that group's part of it is not held. The group sends in
 order, so that part will never arrive. Its held samples are dropped, the
 ``prb_skipped`` error flag is set, ``PRB_SKIP_COUNT`` is incremented and no
-output is sent for it.
+output is sent for it. A group has started a position once a beat of its
+packet for that position has been taken, whether the packet is kept or
+dropped.
 
 Combining
 ---------
@@ -279,7 +289,9 @@ in the order that they were issued.
 
 After every core reset, the first beat sent is a single beat with TLAST high,
 symbol 15 in TUSER and all other fields zero. It closes any packet that the
-reset cut short, and the compressor must discard the packet that it ends.
+reset cut short, and the compressor must discard the packet that it ends. It
+is offered as soon as the core leaves reset, whatever the value of
+``enable``.
 
 ``m_layer_tvalid`` stays high until the beat is taken, as AXI4-Stream requires.
 
@@ -303,7 +315,10 @@ Clocks and resets
 Both clocks must run during a reset of minimum length. The outputs
 ``s_sample_tready``, ``s_desc_tready`` and ``m_layer_tvalid`` are low from the
 first rising edge of ``core_clk`` after ``core_rst_n`` falls until the core
-leaves reset. No stream beat is accepted or sent while the core is in reset.
+leaves reset. An input beat transferred on that edge is lost with the reset,
+and if it carried TLAST, the drop after the reset (below) takes the next
+packet whole. A layer beat transferred on that edge has been sent. No stream
+beat is accepted or sent while the core is in reset.
 The core leaves reset on the second rising edge of ``core_clk`` after
 ``core_rst_n`` rises, and the stream handshakes can go high one cycle later.
 
@@ -329,7 +344,9 @@ needed to recover: once the slave has seen the core leave reset, the next
 access is served normally.
 
 An AHB reset alone resets the slave and the hclk half of the bridge.
-``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low. The core
+``hreadyout`` is high and ``hresp`` is OKAY from the first rising edge of
+``hclk`` after ``hresetn`` falls until ``hresetn`` rises, at power-up as well.
+The interconnect must keep ``hready`` high while ``hresetn`` is low. The core
 completes any bridge access in flight and ignores the bridge until the hclk
 side has left reset. An access may start in the first cycle after ``hresetn``
 rises. Its address phase is captured in that cycle, because the address-phase
@@ -381,9 +398,11 @@ and a read after a write to the same register returns the written value.
    * - 0x008
      - STATUS
      - RO
-     - ``[6:0]`` queue level, the descriptors queued or active, 0 to 64. ``[12:8]`` staging slots held, one bit
-       a slot. ``[13]`` a descriptor is active. ``[14]`` the layer stream is
-       sending
+     - ``[6:0]`` queue level, the descriptors queued or active, 0 to 64.
+       ``[12:8]`` staging slots held, one bit a slot. ``[13]`` a descriptor is
+       active. It is 1 while a descriptor that was queued five or more
+       ``core_clk`` cycles ago is queued or active, including while the head
+       waits for samples. ``[14]`` the layer stream is sending
    * - 0x00C
      - LOADED
      - RO
@@ -412,7 +431,7 @@ and a read after a write to the same register returns the written value.
    * - 0x030
      - SET_CONFLICT_COUNT
      - RO
-     - Cycles in which a weight packet header was held by its set's count
+     - Cycles in which a weight packet header was held
    * - 0x034
      - BANK_CONFLICT_COUNT
      - RO
@@ -429,4 +448,5 @@ and a read after a write to the same register returns the written value.
 Every counter saturates at 0xFFFFFFFF. A clear through CTRL wins over an
 increment, and over a new error, in the same cycle. Events reach the counters
 one cycle after they happen. A write to a read-only register is ignored with
-an OKAY response.
+an OKAY response. Bits that the table does not list read 0, and writes to them
+are ignored.

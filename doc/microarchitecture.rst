@@ -105,7 +105,11 @@ Scheduler and staging
 
 Staging drops every slot that is neither free nor active and whose tag is
 behind ``head_pos`` while ``head_valid`` is high, and every new packet whose
-position is behind it. It stays free of the scheduler's timing otherwise.
+position is behind it. It also drops the slot whose tag is ``head_pos`` when
+the head leaves that position, because ``head_pos`` changes or ``head_valid``
+falls. An issued slot is active by then, so this drop takes only a skipped
+PRB, whether or not another descriptor follows. Staging stays free of the
+scheduler's timing otherwise.
 
 Descriptor input, scheduler and weight banks
 --------------------------------------------
@@ -200,8 +204,9 @@ cycle per counted cycle. ``ev_prb_done`` pulses when a PRB is issued,
 ``ev_prb_skip`` when one is skipped, ``ev_set_stall`` and ``ev_output_stall``
 in each cycle in which the scheduler would issue a complete head PRB but its
 set is not loaded or its output half is not free (the set takes precedence).
-``ev_set_conflict`` is high in each cycle in which a weight header is held by
-its set's count. ``ev_desc_error`` pulses for each dropped descriptor, and
+``ev_set_conflict`` is high in each cycle in which a weight header is held,
+whether by its set's count or because the set's previous packet is still
+being written. ``ev_desc_error`` pulses for each dropped descriptor, and
 ``ev_weight_length`` for each weight packet of the wrong length.
 
 AHB bridge
@@ -235,3 +240,10 @@ with ERROR without a request. It synchronizes ``br_ack`` and the core's reset
 state, and the register unit synchronizes ``br_req`` and the AHB reset state,
 each in a ``ulc_sync`` instance. After its own reset the register unit takes
 no request until it has seen ``br_req`` low.
+
+In its own reset the AHB slave extends the data phase of an access whose
+address phase falls in the reset's last cycles, after ``hresetn`` has risen,
+and goes on extending it while ``hready`` is low. The registers behind that
+choice have no reset, so at power-up the slave relies on ``hready`` being
+high while every slave is in reset and low only while this slave extends its
+own data phase.

@@ -6,8 +6,9 @@ scheduler's bank pipeline. Both were written before the scheduler RTL. They
 are checked with Rumur (Debian package ``rumur``). Its generated C is built
 with ``cc -O2 -mcx16`` and run on two threads. The models stand for the
 rules of the interface document and the specification. Where those rules
-left a choice open, the model takes one, and the choice is listed below as
-a proposal for the specification.
+left a choice open, the model takes one, and the choice is listed below.
+Where the interface document adopts a choice, it states the rule, and the
+list refers to it.
 
 You run both models with ``make model``. The target is in ``model/model.mk``.
 It builds each verifier in ``build/model``, runs it with a bound of 300
@@ -232,20 +233,21 @@ Decisions for the specification
 -------------------------------
 
 The specification did not settle the following. The models take them as
-stated here, and they are proposed for the specification.
+stated here.
 
-#. A weight header is also held while any row of an earlier packet has not
-   been written into the banks. Those cycles are not counted in
-   ``SET_CONFLICT_COUNT``, which counts only holds by the set's count.
+#. A weight header is also held while a row of an earlier packet has not
+   been written into the banks. The model holds it for a row of any set.
+   The block's rule, for the set's own previous packet, and its count in
+   ``SET_CONFLICT_COUNT`` are given in the interface document (Descriptor
+   stream).
 #. A descriptor accepted while its set is loading waits for the loaded flag.
    The rows of that packet are written while it is queued. Ownership is
    therefore defined against the descriptors that were queued before the
    header was accepted.
-#. The position that a group "started" for the skip rule is the position in
-   TUSER of the last beat of that group taken from the skid buffer, whether
-   the beat is kept or dropped (after a core reset, or behind the head). A
-   beat still waiting in the skid buffer does not count. A core reset clears
-   the record.
+#. The beats that count as started for the skip rule are given in the
+   interface document (Operation). The model records a group's position
+   when its beat leaves the skid buffer, so a beat still waiting there does
+   not count, and a core reset clears the record.
 #. When a slot is dropped while a group is in the middle of a packet for it,
    the rest of that packet is discarded without an error flag. Every beat
    after the first must either check that its slot still holds its position
@@ -260,11 +262,9 @@ stated here, and they are proposed for the specification.
    packet even when the upstream block was idle. A testbench or upstream
    block that starts cleanly must send a leading packet (for example one
    descriptor) that it expects to be lost.
-#. While no descriptor is queued, staging keeps every slot, so uncovered PRBs
-   hold the sample stream until a descriptor arrives whose next PRB lies
-   beyond them. The fronthaul must keep a valid descriptor ahead of the
-   samples, and after a core reset it must resend its sets before it names
-   them.
+#. Staging while no descriptor is queued, and the fronthaul's duty to keep
+   a valid descriptor ahead of the samples, are given in the interface
+   document (Sample stream).
 #. ``retire_valid`` may pulse as early as the cycle of the last weight read
    issue. The model accepts the held header in the next cycle, and its first
    row still reaches the banks four cycles after the last read.
@@ -381,8 +381,8 @@ Cases for the testbench
 Each case below comes from a counterexample or from one of the failing
 changes. Positions are written as (slot, symbol, PRB) within the instance.
 "Expected" gives what the testbench must see at the ports and registers.
-Every case starts after a core reset of minimum length, sends one descriptor
-first that is expected to be dropped (decision 7), then enables the block.
+Every case starts after a core reset of minimum length, enables the block,
+then sends one descriptor that is expected to be dropped (decision 7).
 
 #. **Back-to-back weight packets for one set.** Load set 4 with weights W1
    and start a descriptor for set 9 over (0, 1, 0) to (0, 1, 20) with all
@@ -391,8 +391,9 @@ first that is expected to be dropped (decision 7), then enables the block.
    W2 and, with no idle cycle, a second packet for set 4 with W3, then at
    once a descriptor for set 4 over (0, 1, 21) to (0, 1, 23). Expected: all
    three PRBs are combined with W3, bit 4 of ``LOADED`` is 1 only after the
-   last beat of the second packet, ``SET_CONFLICT_COUNT`` does not change
-   and no error flag is set.
+   last beat of the second packet, ``SET_CONFLICT_COUNT`` rises only while
+   the second header waits for the first packet's last rows, and no error
+   flag is set.
 #. **Slot dropped in the middle of a packet.** With no descriptor queued,
    let group 3 send subcarriers 0 to 5 of (0, 2, 10) and stop. Send a
    descriptor for a loaded set over (0, 2, 11) to (0, 2, 12) and wait
@@ -446,4 +447,5 @@ first that is expected to be dropped (decision 7), then enables the block.
    accepts. Expected: once the first beat of a PRB has been accepted, its
    other 95 beats are accepted within 196 cycles (one beat in two cycles,
    plus the input registers), and ``FIGURE prb_cycles`` of the sustained
-   workload is 224.
+   workload is 224. Other sample orders can miss that rate (specification,
+   Rates).

@@ -38,6 +38,27 @@ The carrier allows 392 cycles per PRB at 1.0 GHz (0.5 ms slot, 14 symbols,
 section with fewer layers takes the same time, and the unused lanes are clock
 gated. ``LANES`` is a parameter of the top level, accepted from 5 to 7.
 
+Six and seven lanes do not hold their rate under every legal sample order.
+The bench run ``sample_order`` loads four sets, stages five PRBs and then
+queues 182 one-PRB descriptors of four layers that name the sets in turn.
+Every group sends every PRB at full rate with the groups two PRBs apart, and
+the beats of the group furthest ahead go first for 900 cycles, then those of
+the group furthest behind for 900, and so on. After the first ten PRBs it
+measures 224.99 cycles a PRB at seven lanes, where 21 PRBs leave more than
+224 cycles after the previous one (at most 234), and 256.08 at six lanes,
+where 3 leave more than 256 cycles after it (at most 262).
+``LANE_STALL_COUNT`` stays 0, because the lanes wait for samples, which it
+does not count. Both runs are kept as listed misses. Five lanes hold exactly
+320 cycles a PRB with the same input.
+
+At seven lanes the cause lies in staging, which holds five PRBs. When the
+slots hold ``p`` (active), ``p + 1`` and ``p + 2`` (complete), and ``p + 3``
+and ``p + 4`` with only the furthest-ahead group's parts, that group's first
+beat of ``p + 5`` finds no free slot. The sample stream is one AXI4-Stream
+whose beats keep their order, so the other groups' beats for ``p + 3`` wait
+behind it until the last round of ``p``. PRB ``p + 3`` then completes late
+and is not issued in the cycle after the last round of ``p + 2``.
+
 Size and lane count
 -------------------
 
@@ -140,7 +161,8 @@ bank. Each word is read once and held for the odd cycle. Writes use the bank
 cycles that reads leave free, and a beat is written in a cycle where both of
 its banks are free. Every odd cycle is free in all four banks, so writes
 reach at least one beat in two cycles, above the 0.43 beats a cycle that
-seven lanes need.
+seven lanes need. That write rate alone does not give six or seven lanes
+their PRB rate under every sample order (see Rates).
 
 Each staging slot carries a position tag, a done bit for each antenna group
 and a state (free, filling, complete, active). A packet's first beat looks up
@@ -153,9 +175,11 @@ banks.
 
 The staging unit compares every held slot that is not active, and every new
 packet, with the head descriptor's next PRB. One that lies behind it is
-dropped. For each group it keeps the position of the last packet that the
-group started. The head PRB is skipped when a group has started a later
-position while its done bit in the head PRB is clear.
+dropped. The slot of a skipped head PRB is dropped when the head leaves it,
+whether or not another descriptor follows. For each group it keeps the
+position of the last packet that the group started. The head PRB is skipped
+when a group has started a later position while its done bit in the head PRB
+is clear.
 
 Descriptor input and set state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,11 +191,14 @@ start PRB. For every set it keeps a loaded flag, a loading flag and a 7-bit
 count of the descriptors that are queued or active and name it. The count
 rises when a descriptor is queued and falls when the scheduler retires it.
 
-A weight packet header whose set count is not zero is held at the port. Once
-accepted, the set is marked loading and not loaded. Two beats make a row,
-which goes through one shared row-assembly register to the weight banks. The
-set is marked loaded when its last row has been written, and a packet of the
-wrong length clears the loading flag.
+A weight packet header is held in the input buffer under the rule of the
+interface document (Descriptor stream). A descriptor for the set that is still
+in the check stage or the descriptor output register holds the header as well,
+so a header never overtakes a descriptor that came before it. Once accepted,
+the set is marked loading and not loaded. Two beats make a row, which goes
+through one shared row-assembly register to the weight banks. The set is
+marked loaded when its last row has been written, and a packet of the wrong
+length clears the loading flag.
 
 Scheduler
 ~~~~~~~~~
@@ -319,12 +346,19 @@ The minimum reset lengths in the interface document cover the synchronizer
 (two edges), one edge for the synchronous reset of every register, and the
 crossing of the reset state to the other domain (three edges of that clock).
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
-and ``scan_en`` is 1 by case analysis. Scan is full. Every flip-flop but the
-reset synchronizers becomes a scan flip-flop, and the eight balanced chains
-stay within one clock domain, so no lockup latch is needed. No chain ends on a
-synchronizer's first stage. Clock gating uses ``ulc_clock_gate`` instances in
-the RTL, with their test enable on ``scan_en``.
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is 0 by case
+analysis. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is left
+free, with an input delay of 40% of the shift period against each clock for
+that clock's own registers, so every clock gate passes its clock. Sign-off
+therefore times the registers behind the clock gates, and the ``scan_en``
+paths to every SE pin and clock gate test enable, for setup and hold at SS and
+FF. The flow's SDC leaves ``scan_en`` free as well, at the functional periods,
+so the registers behind the gates get hold repair. Scan is full. Every
+flip-flop but the reset synchronizers becomes a scan flip-flop, and the eight
+balanced chains stay within one clock domain, so no lockup latch is needed. No
+chain ends on a synchronizer's first stage. Clock gating uses
+``ulc_clock_gate`` instances in the RTL, with their test enable on
+``scan_en``.
 
 Once the clock tree is built, each chain is ordered again by clock group (the
 gate or leaf buffer that clocks a flip-flop). The groups are taken from the

@@ -17,7 +17,9 @@ which is ``design.json`` with ``ULC_LANES`` defined as 7, so the same bench
 runs at seven lanes with the goal ``bench_prb_cycles`` of at most 224.
 ``signoff/gordes_ulc_lanes6.toml`` does the same at six lanes (at most 256).
 ``make lanes6`` and ``make lanes7`` run them, so each accepted value of
-``LANES`` is simulated.
+``LANES`` is simulated. The run ``sample_order`` fails at six and seven lanes
+(specification, Rates) and stays in both as a listed miss, so both
+configurations fail their bench check.
 
 The testbench
 -------------
@@ -47,8 +49,8 @@ The bench models the neighbours of the block and keeps its own scoreboard.
        (symbol 15) ends
    * - AHB-Lite master
      - Single and back-to-back transfers, byte and halfword sizes, IDLE and
-       BUSY. It drives IDLE while ``hresetn`` is low and checks the two-cycle
-       ERROR response
+       BUSY. It drives IDLE and holds ``hready`` high while ``hresetn`` is
+       low, and checks the two-cycle ERROR response
    * - Scoreboard
      - Computes every expected output from the samples and weights it sent,
        with the arithmetic of the interface document, and compares each beat
@@ -72,8 +74,9 @@ Checks made in every run:
   leaves it
 * exactly one post-reset beat (TLAST, symbol 15, all other TUSER fields 0) as
   the first beat after each core reset
-* ``hreadyout`` high and ``hresp`` OKAY while ``hresetn`` is low, from the
-  first ``hclk`` edge of the reset
+* ``hreadyout`` high and ``hresp`` OKAY at every ``hclk`` edge from the first
+  one after ``hresetn`` falls until ``hresetn`` rises, the power-up reset
+  included
 * a watchdog on simulated time, and a time-out on every wait
 
 Runs
@@ -99,6 +102,15 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        (``LANE_STALL_COUNT`` read at the end). This run gives the activity
        for power
      - R7, R5 at six and seven lanes, PRB rate
+   * - sample_order
+     - Four sets loaded and five PRBs staged, then 182 one-PRB sections of
+       four layers naming the sets in turn. Every group sends at full rate
+       with the groups two PRBs apart, the group furthest ahead first for
+       900 cycles, then the group furthest behind for 900, and so on. The
+       rate after the first ten PRBs must be at most 32 x ceil(48 / lanes)
+       cycles a PRB, with ``LANE_STALL_COUNT`` 0 and no skip or error flag.
+       It holds 320 at five lanes and fails at six and seven, a listed miss
+     - R5, L1, PRB rate
    * - mixed
      - Random layer counts, PRB counts and sets with random backpressure,
        and sets rewritten while queued descriptors name them. Then four
@@ -129,7 +141,11 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        skipped), and groups 0 to 6 at subcarrier 6 of p with group 7 at
        subcarrier 6 of p + 1. In the last case the groups only finish their
        cut packets, which are dropped, and PRB p must be skipped while the
-       sample stream is stopped
+       sample stream is stopped. Then a one-PRB descriptor, the only one
+       queued, whose PRB group 7 leaves out. Once the other groups have sent
+       it, every group sends the next PRB, and the skipped PRB's slot must be
+       freed (``STATUS[12:8]`` one slot held). The same with two PRBs
+       skipped as a descriptor's last two
      - R3, S2, skip rule, drop after reset, position rule of the protocol
        models (decision 3)
    * - core_reset
@@ -158,7 +174,10 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        hold exactly the old or the new value as the interface document
        gives it. Then an unmapped read in that first cycle, whose two
        ERROR cycles must follow exactly two wait cycles, because the slave
-       leaves reset on the second ``hclk`` edge after ``hresetn`` rises
+       leaves reset on the second ``hclk`` edge after ``hresetn`` rises.
+       Then a write in that first cycle cut by a second AHB reset while its
+       data phase is extended, which must see ``hreadyout`` high from the
+       first ``hclk`` edge of that reset and must be dropped
      - AHB reset rules, S4
    * - resets
      - Both resets at their minimum lengths from random traffic at a random
@@ -294,6 +313,19 @@ in by hand. The copies were built and run outside the repository.
      - ``tests/counter_wrap``
      - counter_wrap fails on the read after the carry into bit 31
 
+Checks on the layout
+--------------------
+
+``make own-checks`` runs the project's own checks on the layout, each one
+whatever the others give. The unclocked register check
+(``scripts/unclocked.tcl``) counts the register clock pins that no clock edge
+reaches, once on the clock tree database with the flow's SDC and once on the
+final database with each sign-off mode's SDC, and fails unless the count is 0.
+In ``shift`` a count of 0 shows that every register behind a clock gate is
+clocked, so sign-off times it (design review R8). The four-state reset
+simulation (``scripts/reset_xsim.sh``) also checks that ``hreadyout`` is 1 and
+``hresp`` 0 at the first ``hclk`` edge of the power-up reset.
+
 What is not covered
 -------------------
 
@@ -309,7 +341,13 @@ What is not covered
   names. A copy of the bench with such a preload failed the design check
   (the bench reaches inside the design) and could not be built by the
   mutants check. A clear in the same cycle as an increment is not aimed at.
-* Reserved register bits are not checked, because the interface document
-  does not give their read value.
+* Register bits that the interface document's table does not list are
+  masked in every register check, so neither their read value of 0 nor the
+  ignored writes to them are checked.
+* Verilator starts the RTL's registers without reset at 0, so the
+  power-up check of ``hreadyout`` meets other start states only in the
+  gate-level runs of sign-off (three random starts and all ones). The
+  four-state reset simulation takes the else branch of an unknown
+  condition, so it can miss a register without reset that picks the branch.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this
   bench.
