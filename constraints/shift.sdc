@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] common.sdc]
 set_input_delay {*}$hclk_outside -max $scan_hclk_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
-# scan_en is one tester input, timed above against each clock for that clock's own registers. Its
-# core_clk timing at hclk registers and its hclk timing at core_clk registers are not paths of the
-# shift mode, so they are dropped rather than taken by the crossing bounds.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Bound the crossings at one shift period, as the functional mode bounds them at one core period.
+# scan_en carries 40% of the shift period as input delay against each clock, and its copy that
+# reaches the other clock's registers would not fit in one functional period. Hold stays dropped.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]

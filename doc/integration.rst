@@ -254,7 +254,7 @@ arrival.
      - 1.25 ns
      - 0
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``
-     - core_clk
+     - core_clk (``scan_en`` also hclk in ``shift``)
      - 40% of the period
      - 0
    * - ``scan_in[7]``, ``scan_out[7]``
@@ -496,14 +496,18 @@ Scan and modes
      - 1.0 GHz
      - 400 MHz
    * - ``shift``
-     - 1
+     - free
      - 100 MHz
      - 100 MHz
 
 ``scan_en`` must be 0 in functional operation. It is also the test enable of
 every clock gate, so every register is clocked while it is 1. Sign-off
-times the block in these two modes, each with ``scan_en`` held by case
-analysis (``constraints/func.sdc`` and ``constraints/shift.sdc``).
+times the block in these two modes (``constraints/func.sdc`` and
+``constraints/shift.sdc``). ``func`` holds ``scan_en`` at 0 by case analysis.
+``shift`` leaves it free, with 40% of the shift period as input delay against
+each clock, so the registers behind the clock gates and the paths from
+``scan_en`` to every SE pin and clock gate test enable are timed. In ``shift``
+the crossings are bounded at one shift period.
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
