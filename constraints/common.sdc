@@ -113,13 +113,18 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$hclk_outside -max $scan_hclk_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 
-# Time scan_en against core_clk alone. An hclk copy of it would start an hclk to core_clk path on every
-# core register, which the crossing bound below would then take. The flow times scan_en at the core
-# period, where it never switches (sign-off times it in shift mode), so there it gets no input delay
-# and its buffer tree has the whole period.
+# Time scan_en against each clock, for the SE pins and clock gates of that clock's registers. Its copy
+# at the other clock's registers is a crossing, which the bound below takes. The flow times scan_en at
+# the functional periods, where it never switches (sign-off times it in shift mode), so there it has
+# no input delay against core_clk, and against hclk only the minimum, for hold repair at the hclk
+# registers.
 set scan_en_budget [expr {$sdc_mode eq "flow" ? 0 : $scan_core_budget}]
 set_input_delay {*}$core_outside -max $scan_en_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+    set_input_delay {*}$hclk_outside -max $scan_hclk_budget -add_delay [get_ports scan_en]
+}
+set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
 # Asynchronous resets
 set reset_bound 1000
@@ -134,8 +139,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
-# Clock domain crossings
-set crossing_bound 1000
+# Clock domain crossings, bounded at one core period in each mode
+set crossing_bound $core_period
 
 # Every core_clk to hclk path ends on a two-flop synchronizer (acknowledge, core reset state) or on read
 # data held stable while the acknowledge is high. Bound the wires to one core period and drop hold,
