@@ -86,9 +86,10 @@ S1 to S6 from the second.
      - A flow session with ``scan_en`` held at 1 leaves every gated register
        unclocked, so shift paths get no hold repair.
      - medium
-     - The flow reads one SDC with ``scan_en`` free, and sign-off's
-       ``shift`` mode leaves it free with its shift input delay. Only
-       ``func`` holds it, at 0, by case analysis.
+     - The flow reads one SDC with ``scan_en`` free and timed for hold
+       against both clocks, and sign-off's ``shift`` mode leaves it free
+       with its shift input delay against both clocks. Only ``func`` holds
+       it, at 0, by case analysis.
      - Count of unclocked registers in the flow session after the clock
        tree, and on the final extraction with each sign-off mode's SDC,
        which must be 0 (shift: FIGURE-PENDING). Sign-off timing in

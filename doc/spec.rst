@@ -352,8 +352,9 @@ free, with an input delay of 40% of the shift period against each clock for
 that clock's own registers, so every clock gate passes its clock. Sign-off
 therefore times the registers behind the clock gates, and the ``scan_en``
 paths to every SE pin and clock gate test enable, for setup and hold at SS and
-FF. The flow's SDC leaves ``scan_en`` free as well, at the functional periods,
-so the registers behind the gates get hold repair. Scan is full. Every
+FF. The flow's SDC leaves ``scan_en`` free as well, at the functional periods
+and with a minimum input delay against each clock, so the registers behind the
+gates and the SE pins of both domains get hold repair. Scan is full. Every
 flip-flop but the reset synchronizers becomes a scan flip-flop, and the eight
 balanced chains stay within one clock domain, so no lockup latch is needed. No
 chain ends on a synchronizer's first stage. Clock gating uses
