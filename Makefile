@@ -4,7 +4,9 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_CORES ?= 8
+# Runs repeat exactly at a fixed thread count, and the ECO's list of nets to route again
+# (flow/backend.mk) is that of a route at 12 threads
+NUM_CORES ?= 12
 FLOW_DIR ?= build/flow
 FLOW_CONFIG ?= flow/config.mk
 SIGNOFF_CONFIG ?= signoff/gordes_ulc.toml

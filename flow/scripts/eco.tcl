@@ -169,8 +169,10 @@ if {$electrical > 0 && ![info exists ::env(ECO_NO_LOAD_SWAP)]} {
         $setup_swapped $hold_slow_swapped $hold_fast_swapped]
 }
 
-# Keep the routing as it is when the swaps closed timing and no limit is missed
-if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= $hold_target && $electrical == 0} {
+# Keep the routing as it is when the swaps closed timing, no limit is missed and no net is named for
+# routing again (ECO_EXTRA_NETS)
+if {$setup_swapped >= 0.0 && min($hold_slow_swapped, $hold_fast_swapped) >= $hold_target && $electrical == 0
+        && ![info exists ::env(ECO_EXTRA_NETS)]} {
     note "ECO: no buffer needed, routing unchanged"
     close $summary
     set file [open $reports/eco_check_box.txt w]
