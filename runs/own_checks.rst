@@ -59,6 +59,20 @@ OpenSTA (review finding R8):
 
 With the flow SDC the same database gave 0 of 9,947.
 
+``make own-checks`` also runs it on the final database with each sign-off
+mode's SDC. The shift SDC no longer holds ``scan_en``. On run 36's clock tree
+database, the shift SDC of 015ff77 gave 0, and a copy of it that holds
+``scan_en`` at 1 by case analysis, as the shift SDC of release 1.2 did, gave
+the bad count:
+
+.. code-block:: text
+
+   CHECK_DB=cts.odb CHECK_SDC=constraints/shift.sdc openroad -exit scripts/unclocked.tcl
+   PASS  unclocked: 0 of 9590 register clock pins reached by no clock edge, 0 allowed
+   CHECK_DB=cts.odb CHECK_SDC=shift_held.sdc openroad -exit scripts/unclocked.tcl
+   Unclocked: gen_lane[0].u_lane/accumulator[17]$_DFF_P_/CLK
+   FAIL  unclocked: 8342 of 9590 register clock pins reached by no clock edge, 0 allowed
+
 Lane slack
 ----------
 
