@@ -207,9 +207,9 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 32
-the mean arrival at the registers was 284.3 ps at SS and 192.8 ps at FF for
-``core_clk``, and 71.1 and 42.7 ps for ``hclk`` (the own clock report on
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 38
+the mean arrival at the registers was 284.0 ps at SS and 191.1 ps at FF for
+``core_clk``, and 71.6 and 42.7 ps for ``hclk`` (the own clock report on
 extracted wires, which does not time TT). Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -283,7 +283,7 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 32, whose views are the committed models, gave
+beside the block's own timing. Run 38, whose views are the committed models, gave
 these figures, in ps and with 4 fF
 on the outputs:
 
@@ -309,142 +309,142 @@ on the outputs:
      - Block, 5% derate
    * - ``s_sample_tdata[0]``
      - Setup to ``core_clk``
-     - -66.4
-     - -66.4
-     - -46.6
-     - -85.4
-     - -85.4
-     - -73.5
+     - -68.9
+     - -68.9
+     - -49.0
+     - -86.2
+     - -86.2
+     - -74.4
    * - ``s_sample_tdata[0]``
      - Hold to ``core_clk``
-     - 113.8
-     - 113.8
-     - 133.1
-     - 110.4
-     - 110.4
-     - 122.8
+     - 116.1
+     - 116.1
+     - 135.5
+     - 111.6
+     - 111.6
+     - 123.9
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -64.5
-     - -64.5
-     - -46.6
-     - -77.3
-     - -77.3
-     - -66.1
+     - -49.4
+     - -49.4
+     - -30.6
+     - -70.5
+     - -70.5
+     - -58.9
    * - ``s_desc_tvalid``
      - Hold to ``core_clk``
-     - 128.9
-     - 128.9
-     - 146.4
-     - 105.2
-     - 105.2
-     - 116.6
+     - 121.5
+     - 121.5
+     - 139.7
+     - 101.6
+     - 101.6
+     - 113.2
    * - ``hwdata[0]``
      - Setup to ``hclk``
-     - 54.0
-     - 54.0
-     - 59.8
-     - 17.1
-     - 17.1
-     - 20.2
+     - 53.6
+     - 53.6
+     - 59.4
+     - 16.9
+     - 16.9
+     - 20.0
    * - ``hwdata[0]``
      - Hold to ``hclk``
-     - -24.0
-     - -24.0
-     - -18.1
-     - 1.2
-     - 1.2
-     - 4.5
+     - -23.7
+     - -23.7
+     - -17.8
+     - 1.3
+     - 1.3
+     - 4.6
    * - ``m_layer_tdata[0]``
      - Clock to output, late
-     - 388.8
-     - 378.0
+     - 391.9
+     - 380.9
+     - 399.9
+     - 243.7
+     - 238.7
+     - 250.7
+   * - ``m_layer_tdata[0]``
+     - Clock to output, early
+     - 389.5
+     - 358.3
+     - 340.4
+     - 243.7
+     - 226.0
+     - 214.7
+   * - ``s_sample_tready``
+     - Clock to output, late
+     - 455.8
+     - 444.4
+     - 466.6
+     - 276.1
+     - 270.9
+     - 284.5
+   * - ``s_sample_tready``
+     - Clock to output, early
+     - 446.4
+     - 417.8
      - 396.9
-     - 246.3
-     - 241.4
-     - 253.4
-   * - ``m_layer_tdata[0]``
-     - Clock to output, early
-     - 386.1
-     - 354.7
-     - 337.0
-     - 246.0
-     - 228.3
-     - 216.9
-   * - ``s_sample_tready``
-     - Clock to output, late
-     - 442.2
-     - 430.6
-     - 452.1
-     - 270.0
-     - 264.7
-     - 278.0
-   * - ``s_sample_tready``
-     - Clock to output, early
-     - 432.9
-     - 403.6
-     - 383.4
-     - 267.7
-     - 251.8
-     - 239.2
+     - 274.4
+     - 258.5
+     - 245.5
    * - ``hrdata[0]``
      - Clock to output, late
-     - 172.9
-     - 161.9
-     - 170.0
-     - 94.9
-     - 89.9
-     - 94.4
+     - 179.3
+     - 168.3
+     - 176.7
+     - 97.9
+     - 92.9
+     - 97.6
    * - ``hrdata[0]``
      - Clock to output, early
-     - 170.7
-     - 150.6
-     - 143.1
-     - 94.7
-     - 84.6
-     - 80.3
+     - 177.1
+     - 157.1
+     - 149.2
+     - 97.7
+     - 87.8
+     - 83.4
    * - ``core_clk``
      - Insertion, early
-     - 142.6
-     - 142.6
-     - 135.5
-     - 96.2
-     - 96.2
-     - 91.4
+     - 137.3
+     - 137.2
+     - 130.4
+     - 93.4
+     - 93.4
+     - 88.8
    * - ``core_clk``
      - Insertion, late
-     - 309.8
-     - 309.8
-     - 325.3
-     - 222.3
-     - 222.3
-     - 233.4
+     - 312.3
+     - 312.3
+     - 327.9
+     - 217.8
+     - 217.8
+     - 228.7
    * - ``hclk``
      - Insertion, early
      - 40.0
      - 40.0
      - 38.0
-     - 27.8
-     - 27.8
-     - 26.4
+     - 27.6
+     - 27.6
+     - 26.3
    * - ``hclk``
      - Insertion, late
-     - 49.0
-     - 49.0
-     - 51.4
-     - 34.4
-     - 34.4
-     - 36.1
+     - 47.3
+     - 47.3
+     - 49.6
+     - 32.9
+     - 32.9
+     - 34.5
 
 Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 32 it lay up to 35.2 ps (SS)
-and 19.4 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
+arrival comes sooner: over every output of run 38 it lay up to 34.6 ps (SS)
+and 19.1 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
-by up to 19.3 ps (SS) and 12.4 ps (FF), and the early clock-to-output falls
-by up to 49.5 ps and 29.1 ps. Keep these margins on hold at the block's
+by up to 19.4 ps (SS) and 12.3 ps (FF), and the early clock-to-output falls
+by up to 49.5 ps and 29.0 ps. Keep these margins on hold at the block's
 ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
 from its pins, or time those paths flat from the block's netlist and SPEF.
 
@@ -511,7 +511,7 @@ the crossings are bounded at one shift period.
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
-balanced, and chain 7 holds the ``hclk`` flip-flops. In run 32 chains 0 to 6
+balanced, and chain 7 holds the ``hclk`` flip-flops. In run 38 chains 0 to 6
 hold 1,355 or 1,356 flip-flops each (9,489 in all) and chain 7 holds 88.
 Chains 0, 2 and 4 invert. Each chain stays in one
 clock domain and has no lockup latch, so where you join chains of different
@@ -528,9 +528,9 @@ analysis in your functional mode.
 Power at the workload
 ---------------------
 
-Sign-off gives 82.0 mW at TT on the bench's sustained workload in run 32, of
+Sign-off gives 82.1 mW at TT on the bench's sustained workload in run 38, of
 which 55.2 mW is the nine SRAM macros (from their Liberty and the
-specification's 3 mW for each), 7.0 mW the clock
+specification's 3 mW for each), 7.1 mW the clock
 network and 1.4 mW leakage. The activity comes from a simulation without
 cell delays, so glitch power is not included, and the SRAM figures are
 estimates.
@@ -549,7 +549,7 @@ Open items
        them by 10%)
      - Replace them with your memory compiler's macros of the same size and
        pins, and time the block again with their views
-   * - Hold at FF has 3.6 ps of margin inside the block (runs 15 and 20), and flat
+   * - Hold at FF has 2.1 ps of margin inside the block (run 38), and flat
        timing at a top has read hold inside a block 4 to 6 ps worse than the
        block alone
      - Time the block flat from its netlist and SPEF at FF, or add hold
@@ -558,8 +558,8 @@ Open items
        block
      - Analyse your own grid with the block's current map if your M8 pitch
        is coarser
-   * - The model's early clock-to-output lies up to 39.8 ps (SS) above the
-       block's earliest output arrival
+   * - The model's early clock-to-output lies up to 34.6 ps (SS) above the
+       block's earliest output arrival (run 38)
      - Keep the hold margins given under Timing models on paths from the
        block's outputs
 

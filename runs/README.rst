@@ -469,3 +469,56 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 8,664
      - ``signoff run --release``, nothing rebuilt: **SIGNOFF PASS**, 30
        checks, ``rebuilt`` and ``record`` passing. Release 1.2 (tag v1.2)
+   * - 36
+     - aa30567, 2026-12-26 10:41
+     - routing stage's repair, stopped
+     - +0.5
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - Repaired RTL and the first free-``scan_en`` shift SDC at 12
+       threads. Its placed and clock tree databases showed the shift SDC
+       failing the early sign-off run and ``scan_en`` missing hold by
+       1.6 ps at the ``hclk`` SE pins, which the flow did not time; stopped
+       for the flow SDC of 015ff77 (`Repairs to release 1.2
+       <2026-12-26-repairs.rst>`_)
+   * - 37
+     - 015ff77, 2026-12-26 11:12
+     - ``make signoff`` in a new checkout, end to end
+     - +28.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,688
+     - 12 threads, 2 h 40 min. Detailed route 20,280, 3,616, 2,809, 111,
+       3, 1, 0 (94 min, 25.5 GB); ECO without a buffer. SIGNOFF FAIL on
+       ``routing`` (one M4 marker between VDD and ``u_output/_00266_``
+       that the router had not counted) and ``rebuilt`` (release 1.2's
+       models); every own check passes
+   * - 38
+     - 57ba62f, 2026-12-26 14:14
+     - ECO stage onward on run 37's folder
+     - +28.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,688
+     - ECO routes ``u_output/_00266_`` and two neighbours again with the
+       other wiring held (73 s, 0 new markers). Sign-off passes every check
+       but ``rebuilt``; sign-off setup +60.6 ps (func, SS), hold +2.1 ps
+       (FF)
+   * - 39
+     - 1c58a04, 2026-12-26 14:36
+     - sign-off on run 38's folder with its views committed
+     - +28.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,688
+     - Nothing rebuilt. **SIGNOFF PASS**, 29 checks, ``lock`` and
+       ``rebuilt`` passing; ``runs/signoff.csv`` from its ``--record``
