@@ -27,7 +27,10 @@ now routes that net and two neighbours again with every other net's wiring
 held (57ba62f). Run 38, the ECO stage onward in run 37's folder at 57ba62f,
 passed every sign-off check but `rebuilt`. Its models are now in `handoff/`
 (1c58a04), and run 39, `signoff run --record` on run 38's folder at 1c58a04
-with nothing rebuilt, gave the verdict below. See the
+with nothing rebuilt, gave **SIGNOFF PASS** (29 checks passed, `lock` and
+`rebuilt` among them; frozen, antenna, levels, faults and record had nothing
+to judge). Every own check passed in run 38. A second clean `make signoff`
+of 1c58a04, which must rebuild these models, is run 40. See the
 [record of runs 36 to 39](runs/2026-12-26-repairs.rst).
 
 | Target | Specification | Measured | Run |
