@@ -9,7 +9,9 @@ six and seven lanes missed their PRB rate under one legal sample order. The
 first two were mended in the RTL (6e05fc7), the third in the constraints
 (b726b8a, 7853f3d, 015ff77), and the fourth is a listed miss. The repaired
 design was laid out once, by run 37, a clean ``make signoff`` of 015ff77. Its
-one routing marker was mended by an ECO (57ba62f, run 38).
+one routing marker was mended by an ECO (57ba62f, run 38), and run 40, a
+clean ``make signoff`` of 1c58a04, rebuilt run 38's result and signed it
+off.
 
 Shift-mode constraints (run 36)
 -------------------------------
@@ -194,5 +196,29 @@ exception grew by the copies of ``scan_en`` at the other clock's registers,
 which the crossing bounds take. The worst hold at FF, +2.1 ps, is a lane
 path in both modes.
 
-Not run: the release bars (``--release``), and a second clean ``make
-signoff`` of 1c58a04 had not finished when this record was written (run 40).
+Confirming clean run (run 40)
+-----------------------------
+
+Run 40 is ``make signoff`` of 1c58a04 (12 threads by default) in a new
+checkout with an empty build folder, started at 14:35. Synthesis and
+placement came out byte for byte run 37's, the clock tree stage's report
+equalled run 37's, and the detailed route gave the same markers by iteration
+(20,280, 3,616, 2,809, 111, 3, 1, 0). The ECO routed the same three nets (66
+s, 0 new markers). ``optimize_mirroring`` mirrored 18,035 instances against
+run 37's 18,033, the stage's known lack of repeatability, and the result
+still came out equal: the views' LEF, both Liberty models, netlists, SDCs,
+pin and scan chain lists and ``final.v`` are byte for byte run 38's, the SPEF
+views are equal below their header, and the GDS differs in 1,182 bytes of
+its date fields.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS gordes_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` wrote ``runs/signoff.csv`` equal to run 39's. The sign-off
+verdict came 2 h 38 min after the start, and the own checks followed.
+
+Not run: the release bars (``--release``); no release has been cut from the
+repaired design.

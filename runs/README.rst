@@ -522,3 +522,16 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 8,688
      - Nothing rebuilt. **SIGNOFF PASS**, 29 checks, ``lock`` and
        ``rebuilt`` passing; ``runs/signoff.csv`` from its ``--record``
+   * - 40
+     - 1c58a04, 2026-12-26 14:35
+     - ``make signoff`` in a new checkout, end to end
+     - +28.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,688
+     - 12 threads. Rebuilt run 38's views, netlists and SPEF exactly, with
+       the same route markers by iteration and the same three ECO nets.
+       **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing, 2 h 38 min to the
+       verdict; ``runs/signoff.csv`` unchanged

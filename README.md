@@ -29,9 +29,11 @@ passed every sign-off check but `rebuilt`. Its models are now in `handoff/`
 (1c58a04), and run 39, `signoff run --record` on run 38's folder at 1c58a04
 with nothing rebuilt, gave **SIGNOFF PASS** (29 checks passed, `lock` and
 `rebuilt` among them; frozen, antenna, levels, faults and record had nothing
-to judge). Every own check passed in run 38. A second clean `make signoff`
-of 1c58a04, which must rebuild these models, is run 40. See the
-[record of runs 36 to 39](runs/2026-12-26-repairs.rst).
+to judge). Every own check passed in run 38. Run 40, a second clean `make
+signoff` of 1c58a04 in a new checkout, rebuilt run 38's views, netlists and
+SPEF exactly and gave **SIGNOFF PASS** (29 checks, `lock` and `rebuilt`
+passing) in 2 h 38 min to the sign-off verdict, with `runs/signoff.csv`
+unchanged. See the [record of runs 36 to 40](runs/2026-12-26-repairs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
