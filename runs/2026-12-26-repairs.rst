@@ -218,7 +218,10 @@ its date fields.
    SIGNOFF PASS gordes_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Its ``--record`` wrote ``runs/signoff.csv`` equal to run 39's. The sign-off
-verdict came 2 h 38 min after the start, and the own checks followed.
+verdict came 2 h 38 min after the start, and the run exited 0 at 2 h 47 min:
+every own check passed (145 PASS lines, no FAIL), with the clock report,
+SLVT share (26.89%) and the unclocked-register counts (0 of 9,590 in the
+flow session and with the ``func`` and ``shift`` SDC) as run 38's.
 
 Not run: the release bars (``--release``); no release has been cut from the
 repaired design.

@@ -533,5 +533,5 @@ cross an SRAM rest on its typical-only view and are estimates.
      - 8,688
      - 12 threads. Rebuilt run 38's views, netlists and SPEF exactly, with
        the same route markers by iteration and the same three ECO nets.
-       **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing, 2 h 38 min to the
-       verdict; ``runs/signoff.csv`` unchanged
+       **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing; every own check
+       passes; 2 h 47 min; ``runs/signoff.csv`` unchanged

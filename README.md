@@ -32,8 +32,8 @@ with nothing rebuilt, gave **SIGNOFF PASS** (29 checks passed, `lock` and
 to judge). Every own check passed in run 38. Run 40, a second clean `make
 signoff` of 1c58a04 in a new checkout, rebuilt run 38's views, netlists and
 SPEF exactly and gave **SIGNOFF PASS** (29 checks, `lock` and `rebuilt`
-passing) in 2 h 38 min to the sign-off verdict, with `runs/signoff.csv`
-unchanged. See the [record of runs 36 to 40](runs/2026-12-26-repairs.rst).
+passing), with `runs/signoff.csv` unchanged, and every own check passed; it
+exited 0 after 2 h 47 min. See the [record of runs 36 to 40](runs/2026-12-26-repairs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
