@@ -4,8 +4,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Runs repeat exactly at a fixed thread count, and the ECO's list of nets to route again
-# (flow/backend.mk) is that of a route at 12 threads
+# Runs repeat exactly at a fixed thread count
 NUM_CORES ?= 12
 FLOW_DIR ?= build/flow
 FLOW_CONFIG ?= flow/config.mk

@@ -93,8 +93,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports m_layer_tready]
 set_output_delay {*}$core_outside -max $layer_budget $layer_outputs
 set_output_delay {*}$core_outside -min 0 $layer_outputs
 
-# AHB-Lite slave
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# AHB-Lite slave. hresetn is released synchronously to hclk and decides whether the slave holds a data
+# phase while its synchronized reset runs, so it is timed as an AHB input, with recovery and removal at
+# the AHB reset synchronizer.
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay {*}$hclk_outside -max $ahb_budget $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
@@ -126,18 +128,13 @@ if {$sdc_mode ne "flow"} {
 }
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
-# Asynchronous resets
+# Asynchronous core reset
 set reset_bound 1000
 
 # core_rst_n enters only the core reset synchronizer, whose flip-flops assert asynchronously. Bound the
 # wire to one core period and drop the hold check, which means nothing for an asynchronous input.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-
-# hresetn enters only the AHB reset synchronizer, whose flip-flops assert asynchronously. Bound the
-# wire to one core period and drop the hold check, which means nothing for an asynchronous input.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # Clock domain crossings, bounded at one core period in each mode
 set crossing_bound $core_period

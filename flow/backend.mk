@@ -34,13 +34,8 @@ $(call stamp,eco): flow/scripts/eco.tcl flow/scripts/eco_leads.tcl flow/scripts/
 	flow/scripts/eco_hold.tcl flow/scripts/eco_check.tcl flow/scripts/eco_compare.tcl flow/scripts/eco_check.sh \
 	$(STAGE_INPUTS)
 
-# Nets that the ECO routes again, with every other net's wiring held. In run 37 (12 threads) sign-off's
-# routing check found an M4 end-of-line keep-out between a VDD rail and u_output/_00266_ that the
-# router's own count had missed. Routed again alone, that net met net388 and a lane net at M3 corners,
-# which the router does not count against held wiring, so those two are routed again with it.
-ECO_NETS = u_output/_00266_,net388,gen_lane\[4\].u_lane/_0507_
-eco_settings = ECO_EXTRA_NETS=$(ECO_NETS) ECO_HOLD_ROUTING=1
-$(FLOW_DIR)/eco.odb: export ECO_EXTRA_NETS = $(ECO_NETS)
+# Where the ECO adds cells, every other net's wiring is held
+eco_settings = ECO_HOLD_ROUTING=1
 $(FLOW_DIR)/eco.odb: export ECO_HOLD_ROUTING = 1
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.spef $(call stamp,eco) $(STAGE)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log

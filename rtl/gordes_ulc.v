@@ -341,6 +341,7 @@ module gordes_ulc #(
 
     ulc_ahb_slave u_ahb_slave (
         .hclk         (hclk),
+        .hresetn      (hresetn),
         .rst_n        (ahb_rst_sync_n),
         .core_rst_n   (core_rst_sync_n),
         .hsel         (hsel),

@@ -2,6 +2,7 @@
 
 module ulc_ahb_slave (
     input  wire        hclk,
+    input  wire        hresetn,
     input  wire        rst_n,
     input  wire        core_rst_n,
 
@@ -92,17 +93,16 @@ module ulc_ahb_slave (
 
     always @(posedge hclk) begin
         if (!rst_n) begin
-            // Hold the data phase of an access taken in the last reset cycles.
-            // One taken before the reset began is abandoned with the master,
-            // so hreadyout stays high from the first edge of the reset.
-            // captured and reset_held have no reset and are arbitrary at the
-            // first edge after power-up, so a held data phase goes on only
-            // while hready is low. hready is high while every slave is in
-            // reset and low only while this slave extends its own data phase.
+            // Hold the data phase of an access taken after hresetn rose, while
+            // the synchronized reset still runs. captured and reset_held have
+            // no reset and hready can be this slave's own hreadyout, so the hold
+            // also needs hresetn high at the port, which is released
+            // synchronously to hclk. hreadyout is then high from the first edge
+            // after hresetn falls, whatever state those registers hold.
             br_req <= 1'b0;
             hresp <= 1'b0;
             hrdata <= 32'd0;
-            if (reset_held & (start | (captured & ~hready))) begin
+            if (hresetn & reset_held & (start | (captured & ~hready))) begin
                 state <= STATE_DATA;
                 hreadyout <= 1'b0;
             end else begin

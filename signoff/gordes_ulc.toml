@@ -82,10 +82,18 @@ scheme = "qualified"
 from = ["u_registers/br_rdata*"]
 reason = "read data is held stable while the synchronized acknowledge is high"
 
+# hresetn at the AHB data phase registers
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave/state*", "u_ahb_slave/hreadyout*"]
+reason = "hresetn is released synchronously to hclk and is timed there as an AHB input; it lets the slave hold a data phase taken after hresetn rose. An assertion reaches these registers alongside the synchronizer's clear, and from the next edge both keep hreadyout high"
+
 # Resets in functional mode
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
+to = ["u_core_reset/sync_*", "u_ahb_reset/sync_*"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its two-flop reset synchronizer"
 
@@ -93,6 +101,7 @@ reason = "asynchronous reset ports, each into its two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
+to = ["u_core_reset/sync_*", "u_ahb_reset/sync_*"]
 modes = ["shift"]
 reason = "asynchronous reset ports, each into its two-flop reset synchronizer, which stays off the chains"
 
