@@ -17,8 +17,9 @@ unit and lane, the clock tree, and signal wires by layer.
 its descriptor's last kept its staging slot when no descriptor followed,
 `hreadyout` could be low at the first `hclk` edge after power-up, sign-off's
 `shift` mode left every register behind a clock gate and every `scan_en`
-path untimed, and six and seven lanes miss their PRB rate under one legal
-sample order (a listed miss, below). The repaired design was laid out once:
+path untimed, and six and seven lanes miss their PRB rate under sample
+orders in which one group runs ahead into a sixth position (a listed miss,
+below). The repaired design was laid out once:
 run 37 was `make signoff` of 015ff77 at 12 threads in a new checkout, 2 h 40
 min end to end. Its sign-off failed `routing` on one M4 marker between a VDD
 rail and a signal net, which the router's own count had missed, and
@@ -106,12 +107,13 @@ only for `make model`.
 
 ## Open items
 
-- Six and seven lanes miss their PRB rate under the alternating sample order
-  of bench run `sample_order`: 256.08 and 224.99 cycles a PRB, against 256
-  and 224. Staging holds five PRBs, and when the group furthest ahead starts
-  a sixth position its first beat waits for a free slot, holding back the
-  other groups' beats on the one sample stream (specification, Rates). Both
-  runs are listed misses in `signoff/pending`. Five lanes hold 320 with the
+- Six and seven lanes miss their PRB rate under sample orders in which one
+  group runs ahead into a sixth position, such as the alternating order of
+  bench run `sample_order` (256.08 and 224.99 cycles a PRB, against 256 and
+  224). Staging holds five PRBs, so that group's first beat waits for a free
+  slot and holds back the other groups' beats on the one sample stream
+  (specification, Rates). Both bench runs are listed misses in
+  `signoff/pending`. Five lanes hold 320 with the
   same input. Six lanes give 57,307 cells, seven 63,660; only five are
   implemented.
 - The AHB slave holds an access's data phase through its internal reset only
