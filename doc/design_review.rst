@@ -136,10 +136,10 @@ S1 to S6 from the second.
        acknowledged while the slave is still in reset, and is lost.
      - high
      - The address-phase registers have no reset, and the data phase is
-       extended until the slave's internal reset has ended. An extension
-       carried from an earlier cycle goes on only while ``hready`` is low, so
-       ``hreadyout`` is high from the first ``hclk`` edge of every AHB reset,
-       power-up included.
+       extended until the slave's internal reset has ended. The extension
+       needs ``hresetn`` high at the port, so ``hreadyout`` is high from the
+       first ``hclk`` edge of every AHB reset, power-up included, with
+       ``hready`` fed back from ``hreadyout``.
      - ``test=ahb_reset``, write and read back in the first cycle, and an
        AHB reset in the extended data phase. Every run checks ``hreadyout``
        from the first ``hclk`` edge of the power-up reset, and the four-state

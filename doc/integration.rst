@@ -249,7 +249,7 @@ arrival.
      - core_clk
      - 450 ps
      - 0
-   * - AHB inputs and outputs
+   * - AHB inputs and outputs, ``hresetn`` in
      - hclk
      - 1.25 ns
      - 0
@@ -468,13 +468,16 @@ Resets
      - 4 ``hclk`` cycles and 4 ``core_clk`` cycles, whichever is longer
      - The AHB slave and the hclk half of the bridge
 
-Both resets may assert and release at any time. Each enters a two-flop reset
-synchronizer of its own clock inside the block, so you need no synchronizer
-or release timing at the top. Both clocks must run during a reset of minimum
-length, and each reset may act alone. The models still give each reset pin a
-setup arc to its clock, at the synchronizer. Give those paths the block's
-own exception, ``set_max_delay 1000 -ignore_clock_latency`` (one core
-period) with ``set_false_path -hold``, from your reset source.
+Both resets may assert at any time. Each enters a two-flop reset synchronizer
+of its own clock inside the block. Both clocks must run during a reset of
+minimum length, and each reset may act alone. ``core_rst_n`` may also release
+at any time. The model still gives it a setup arc to ``core_clk``, at the
+synchronizer: give that path the block's own exception, ``set_max_delay 1000
+-ignore_clock_latency`` (one core period) with ``set_false_path -hold``, from
+your reset source. ``hresetn`` must be released like the other AHB inputs,
+within the AHB budget after an ``hclk`` edge, because the AHB slave samples it
+to hold the data phase of an access that starts in the first cycle after the
+release. Time it as an AHB input, with no exception.
 
 While ``core_rst_n`` is low, ``s_sample_tready``, ``s_desc_tready`` and
 ``m_layer_tvalid`` are low from the first ``core_clk`` edge, and every AHB

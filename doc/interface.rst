@@ -47,7 +47,8 @@ Ports
    * - hresetn
      - in
      - 1
-     - AHB reset, active low, asynchronous assertion and release
+     - AHB reset, active low, asynchronous assertion, release timed
+       against ``hclk``
    * - s_sample_tdata
      - in
      - 128
@@ -346,13 +347,16 @@ access is served normally.
 An AHB reset alone resets the slave and the hclk half of the bridge.
 ``hreadyout`` is high and ``hresp`` is OKAY from the first rising edge of
 ``hclk`` after ``hresetn`` falls until ``hresetn`` rises, at power-up as well.
-The interconnect must keep ``hready`` high while ``hresetn`` is low. The core
-completes any bridge access in flight and ignores the bridge until the hclk
-side has left reset. An access may start in the first cycle after ``hresetn``
+This holds whatever ``hready`` does, so ``hready`` may be the slave's own
+``hreadyout``, as in a bus with one slave. The core completes any bridge
+access in flight and ignores the bridge until the hclk side has left reset. An access may start in the first cycle after ``hresetn``
 rises. Its address phase is captured in that cycle, because the address-phase
 registers need no reset (the AHB master drives IDLE while it is in reset), and
 its data phase is extended with ``hreadyout`` low until the slave's internal
-reset has ended.
+reset has ended. The slave samples ``hresetn`` at the edge that ends that
+address phase, so ``hresetn`` must rise with the timing of an AHB input
+(Gordes-ULC integration, Port timing), as it does when it is released
+synchronously to ``hclk``.
 
 A transfer whose data phase is cut by ``hresetn`` gets no response, and a cut
 read changes nothing. A cut write is performed when ``hresetn`` falls at or

@@ -244,6 +244,8 @@ no request until it has seen ``br_req`` low.
 In its own reset the AHB slave extends the data phase of an access whose
 address phase falls in the reset's last cycles, after ``hresetn`` has risen,
 and goes on extending it while ``hready`` is low. The registers behind that
-choice have no reset, so at power-up the slave relies on ``hready`` being
-high while every slave is in reset and low only while this slave extends its
-own data phase.
+choice have no reset, and ``hready`` can be the slave's own ``hreadyout``, so
+the extension also needs ``hresetn`` high at the port. ``hresetn`` is released
+synchronously to ``hclk`` and is timed as an AHB input. From the first
+``hclk`` edge after it falls, the slave drives ``hreadyout`` high whatever
+those registers and ``hready`` hold.
