@@ -41,6 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop but the reset synchronizers for a scan flip-flop and stitches the chains after placement"
 
+# hresetn is released with the timing of an AHB input, because the AHB slave samples it
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.250]
+
 # AHB inputs that the register file does not need
 [[allow]]
 what = "unread_input"
