@@ -141,9 +141,10 @@ S1 to S6 from the second.
        first ``hclk`` edge of every AHB reset, power-up included, with
        ``hready`` fed back from ``hreadyout``.
      - ``test=ahb_reset``, write and read back in the first cycle, and an
-       AHB reset in the extended data phase. Every run checks ``hreadyout``
-       from the first ``hclk`` edge of the power-up reset, and the four-state
-       reset simulation checks that edge too.
+       AHB reset in the extended data phase (``held read cut by hresetn``),
+       on a bus whose ``hready`` is ``hreadyout``. Every run checks
+       ``hreadyout`` from the first ``hclk`` edge of the power-up reset, and
+       the four-state reset simulation checks that edge too.
    * - S5
      - Delaying the SRAM clock by 60 ps makes the SRAM input hold worse by
        the same amount on every one of the 990 macro inputs.

@@ -49,8 +49,9 @@ The bench models the neighbours of the block and keeps its own scoreboard.
        (symbol 15) ends
    * - AHB-Lite master
      - Single and back-to-back transfers, byte and halfword sizes, IDLE and
-       BUSY. It drives IDLE and holds ``hready`` high while ``hresetn`` is
-       low, and checks the two-cycle ERROR response
+       BUSY. It drives IDLE while ``hresetn`` is low and checks the
+       two-cycle ERROR response. The bus has one slave, so ``hready`` is the
+       block's own ``hreadyout`` at every ``hclk`` edge, in reset as well
    * - Scoreboard
      - Computes every expected output from the samples and weights it sent,
        with the arithmetic of the interface document, and compares each beat
@@ -64,6 +65,14 @@ the run. After a core reset every input drops its next packet, so the bench
 sends a packet that the block would reject anyway (a descriptor with layer
 count 0, and one PRB per group behind the first real one).
 
+The bench drops ``hresetn`` at any point of an ``hclk`` cycle, but releases
+it with the timing of an AHB input (Gordes-ULC integration, Port timing),
+at most 1.25 ns after an ``hclk`` edge. A reset that should end at its
+minimum length is released at that instant when the instant is inside this
+budget, and otherwise 0.1 ns after the next edge, so it lasts up to one
+``hclk`` cycle longer. A release that is followed by an access in the same
+cycle is placed 0.25, 0.5, 0.75, 1.0 or 1.25 ns after an edge, at random.
+
 Checks made in every run:
 
 * every output beat against the scoreboard, and every layer packet for six
@@ -76,7 +85,11 @@ Checks made in every run:
   the first beat after each core reset
 * ``hreadyout`` high and ``hresp`` OKAY at every ``hclk`` edge from the first
   one after ``hresetn`` falls until ``hresetn`` rises, the power-up reset
-  included
+  included, whatever ``hready`` was at that edge. Each run prints the number
+  of power-up edges checked and how many failed
+* every rise of ``hresetn``, the power-up release included, after the last
+  ``hclk`` edge and inside the AHB input budget. A release at the edge itself
+  fails. Each run prints the number of releases checked and the latest one
 * a watchdog on simulated time, and a time-out on every wait
 
 Runs
@@ -166,9 +179,17 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        reset must read back
      - R3, R4, reset rules, bridge hand-over
    * - ahb_reset
-     - ``hresetn`` alone at its minimum length during register writes in
-       mid-traffic, then a read and a write whose address phase is in the
-       first ``hclk`` cycle after ``hresetn`` rises. Traffic must be
+     - First both resets for longer than their minimum lengths, with
+       ``core_rst_n`` released before ``hresetn``, which rises 0.1 ns after
+       an ``hclk`` edge. A read of STATUS in that cycle must be taken on the
+       next edge and held with ``hreadyout`` low, and ``hresetn`` falls
+       again 0.1 ns after that edge, so ``hready`` is low at the first edge
+       of the new reset. ``hreadyout`` must be high and ``hresp`` OKAY after
+       that edge, reported as ``held read cut by hresetn``. Then
+       ``hresetn`` alone for its minimum length during register writes in
+       mid-traffic, released after the next ``hclk`` edge, then a read and a
+       write whose address phase is in the first ``hclk`` cycle after
+       ``hresetn`` rises. Traffic must be
        unaffected. Four directed writes are cut by ``hresetn`` before and
        after the bridge request reaches the core, and the register must
        hold exactly the old or the new value as the interface document
@@ -182,9 +203,11 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
    * - resets
      - Both resets at their minimum lengths from random traffic at a random
        cycle, three times. Then a register write with a core reset, an AHB
-       reset and both started at each nanosecond across the transfer, each
-       followed by an access in the first cycle after the reset and a write
-       and read back
+       reset and both started at each nanosecond across the transfer. After
+       the AHB reset alone, an access starts in the ``hclk`` cycle in which
+       ``hresetn`` rose. After the core reset and after both, it starts at
+       the first ``hclk`` edge after the last release. Each step ends with a
+       write and read back
      - R4, bridge hand-over
    * - registers
      - Reset values, RW and RO behaviour, unmapped addresses (ERROR), byte
@@ -238,8 +261,8 @@ Add ``-DULC_LANES=7`` to the ``verilator`` line for seven lanes.
 Checks seen to fail
 -------------------
 
-Each kind of check was seen to fail on a copy of the RTL with one fault put
-in by hand. The copies were built and run outside the repository.
+Each kind of check was seen to fail on a copy of the RTL with one fault, put
+in by hand except in the last row. The copies were built and run outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +335,25 @@ in by hand. The copies were built and run outside the repository.
    * - Counter read bit 31 forced to 0
      - ``tests/counter_wrap``
      - counter_wrap fails on the read after the carry into bit 31
+   * - AHB slave reset hold of a data phase not gated by ``hresetn`` at the
+       port, with ``hready`` fed back from ``hreadyout``
+     - ahb_reset, and registers from 7 of 24 random start states
+     - hclk edge 1 of an AHB reset: hreadyout 0, then held read cut by
+       hresetn: hreadyout 0 after E2 (ahb_reset), hclk edge 1 of the
+       power-up AHB reset: hreadyout 0 (registers)
+
+The last row is the AHB slave as it was before its reset hold needed
+``hresetn`` high at the port. The random start states come from a Verilator
+build with ``--x-initial unique --x-assign unique``, run with
+``+verilator+rand+reset+2`` and ``+verilator+seed+N`` for N from 1 to 24.
+Starts 3, 11, 12, 15, 19, 21 and 24 fail the power-up check at ``hclk`` edge
+1, and the start from all ones passes. Of the twelve sign-off runs only
+ahb_reset fails, with eight errors. The current RTL passes all twelve runs
+and all 25 starts.
+
+The release check of ``hresetn`` was seen to fail on two copies of the
+bench, one that released ``hresetn`` 1.75 ns after an ``hclk`` edge in
+ahb_reset and one that released it at the edge at power-up.
 
 Checks on the layout
 --------------------
@@ -346,8 +388,12 @@ What is not covered
   ignored writes to them are checked.
 * Verilator starts the RTL's registers without reset at 0, so the
   power-up check of ``hreadyout`` meets other start states only in the
-  gate-level runs of sign-off (three random starts and all ones). The
-  four-state reset simulation takes the else branch of an unknown
-  condition, so it can miss a register without reset that picks the branch.
+  gate-level runs of sign-off, from three random starts and from all ones
+  on each netlist. Every run of a netlist gets the same starts, so a start
+  state in which the slave's registers without reset hold a data phase
+  with ``hready`` low is reached there only by chance. The ``ahb_reset``
+  run reaches that state on purpose at the first edge of an AHB reset,
+  but not at power-up. The four-state reset simulation cannot show it,
+  because it takes the else branch of an unknown condition.
 * R4's four-state run from all-X, R6, R8 and R9 are covered outside this
   bench.

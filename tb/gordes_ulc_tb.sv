@@ -77,8 +77,8 @@ module gordes_ulc_tb;
     wire          m_layer_tvalid;
     logic         m_layer_tready;
 
-    // AHB master, forced idle while hresetn is low. hready is high while the bus is
-    // in reset, because every slave then drives hreadyout high.
+    // AHB master, forced idle while hresetn is low. The bus has one slave, so hready
+    // is the slave's own hreadyout at every edge, in reset as well.
     logic        m_hsel;
     logic [11:0] haddr;
     logic [1:0]  m_htrans;
@@ -90,7 +90,7 @@ module gordes_ulc_tb;
     wire         hreadyout;
     wire         hresp;
     wire [31:0]  hrdata;
-    wire         hready = hresetn ? hreadyout : 1'b1;
+    wire         hready = hreadyout;
 
     // scan
     logic       scan_en;
@@ -1141,6 +1141,8 @@ module gordes_ulc_tb;
     int core_release_edges;
     int ahb_window;
     int ahb_reset_edges;
+    bit ahb_powerup;
+    int ahb_powerup_misses;
     int reset_checks;
 
     task automatic core_reset_assert();
@@ -1201,8 +1203,14 @@ module gordes_ulc_tb;
             #(0.1);
             ahb_reset_edges = ahb_reset_edges + 1;
             if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-                fail($sformatf("hclk edge %0d of an AHB reset: hreadyout %b hresp %b, expected 1 and 0", ahb_window,
-                               hreadyout, hresp));
+                if (ahb_powerup) begin
+                    ahb_powerup_misses = ahb_powerup_misses + 1;
+                    fail($sformatf("hclk edge %0d of the power-up AHB reset: hreadyout %b hresp %b, expected 1 and 0",
+                                   ahb_window, hreadyout, hresp));
+                end else begin
+                    fail($sformatf("hclk edge %0d of an AHB reset: hreadyout %b hresp %b, expected 1 and 0", ahb_window,
+                                   hreadyout, hresp));
+                end
             end
         end else begin
             ahb_window = 0;
@@ -1249,6 +1257,30 @@ module gordes_ulc_tb;
 
     always @(posedge hclk) begin
         last_hclk_edge_ns = now_ns();
+    end
+
+    // hresetn release timing
+    localparam real AHB_INPUT_NS = 1.25;
+    int ahb_releases;
+    real ahb_release_latest_ns;
+
+    // Check that hresetn rises after an hclk edge by at most the AHB input budget and never at the
+    // edge itself. The setting at time 0, before the bench drops both resets, is not a release.
+    always @(posedge hresetn) begin
+        int release_ps;
+        if (now_ns() > 0.0) begin
+            ahb_releases = ahb_releases + 1;
+            release_ps = $rtoi((now_ns() - last_hclk_edge_ns) * 1000.0 + 0.5);
+            if (last_hclk_edge_ns < 0.0) begin
+                fail("hresetn rose before the first hclk edge");
+            end else if (release_ps <= 0 || release_ps > $rtoi(AHB_INPUT_NS * 1000.0 + 0.5)) begin
+                fail($sformatf("hresetn rose %0.3f ns after the last hclk edge, expected after it by at most %0.2f ns",
+                               release_ps / 1000.0, AHB_INPUT_NS));
+            end
+            if (release_ps / 1000.0 > ahb_release_latest_ns) begin
+                ahb_release_latest_ns = release_ps / 1000.0;
+            end
+        end
     end
 
     always @(posedge core_clk) begin
@@ -1544,10 +1576,23 @@ module gordes_ulc_tb;
             hresetn = 1'b0;
         endtask
 
+        // Release hresetn now if this instant is within the AHB input budget after an hclk edge, and
+        // otherwise 0.1 ns after the next edge. A reset that falls anywhere in a cycle then ends at its
+        // minimum length or up to one hclk cycle later.
+        static task ahb_reset_release();
+            real phase;
+            phase = now_ns() - last_hclk_edge_ns;
+            if (last_hclk_edge_ns < 0.0 || phase < 0.05 || phase > AHB_INPUT_NS) begin
+                @(posedge hclk);
+                #(0.1);
+            end
+            hresetn = 1'b1;
+        endtask
+
         static task ahb_reset_pulse();
             ahb_reset_fall();
             #(ahb_reset_ns);
-            hresetn = 1'b1;
+            ahb_reset_release();
         endtask
 
         // A write cut by an AHB reset is performed when hresetn fell at or after the first core_clk edge
@@ -2621,12 +2666,13 @@ module gordes_ulc_tb;
         // ------------------------------------------------------------------
         // run: AHB reset alone
 
-        // hresetn released inside an hclk cycle, with the next access's address phase in that same cycle
+        // hresetn released 0.25 to 1.25 ns after an hclk edge, with the next access's address phase in that
+        // same cycle
         static task ahb_release_with_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                                output bit [31:0] rdata, output bit error);
             bit a;
             @(posedge hclk);
-            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            #(AHB_INPUT_NS * 0.2 * pick(rng_test, 1, 5));
             hresetn = 1'b1;
             ahb_transfer(write, addr, wdata, 3'b010, 0, rdata, error, a);
             if (a) begin
@@ -2643,7 +2689,7 @@ module gordes_ulc_tb;
             hresetn = 1'b0;
             #(ahb_reset_ns);
             @(posedge hclk);
-            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            #(AHB_INPUT_NS * 0.2 * pick(rng_test, 1, 5));
             hresetn = 1'b1;
             m_hsel <= 1'b1;
             haddr <= 12'h018;
@@ -2683,7 +2729,7 @@ module gordes_ulc_tb;
             ahb_reset_fall();
             #(ahb_reset_ns);
             @(posedge hclk);
-            #(hclk_period * (0.2 + 0.1 * pick(rng_test, 0, 5)));
+            #(AHB_INPUT_NS * 0.2 * pick(rng_test, 1, 5));
             hresetn = 1'b1;
             fork
                 ahb_transfer(1, FIRST_PRB, value, 3'b010, 0, fork_data, fork_error, fork_aborted);
@@ -2747,6 +2793,62 @@ module gordes_ulc_tb;
             end
         endtask
 
+        // A read taken at the first hclk edge after hresetn rises (E1) is held while the slave's reset
+        // runs, then cut by hresetn 0.1 ns after E1. hready is the slave's own hreadyout, so it is low at
+        // the first edge of the second reset (E2), and hreadyout must still be high after that edge.
+        static task ahb_reset_in_held_read();
+            bit taken;
+            bit ready_at_edge;
+            progress("held read cut by hresetn: both resets low");
+            core_reset_assert();
+            ahb_reset_fall();
+            #(core_reset_ns + hclk_period);
+            core_rst_n = 1'b1;
+            repeat (4) @(posedge hclk);
+
+            // release hresetn just after E0 and start the read in that cycle
+            @(posedge hclk);
+            #(0.1);
+            hresetn = 1'b1;
+            m_hsel <= 1'b1;
+            haddr <= STATUS;
+            m_htrans <= 2'b10;
+            hwrite <= 1'b0;
+            hsize <= 3'b010;
+
+            // take the address phase at E1, then cut its data phase
+            @(posedge hclk);
+            taken = hready_pin;
+            ahb_idle();
+            #(0.1);
+            if (!taken || hreadyout) begin
+                fail($sformatf("held read cut by hresetn: hready %b at E1, hreadyout %b after it, expected 1 and 0",
+                               taken, hreadyout));
+            end
+            ahb_reset_fall();
+
+            // check the first edge of the second reset
+            @(posedge hclk);
+            ready_at_edge = hready_pin;
+            #(0.1);
+            if (ready_at_edge) begin
+                fail("held read cut by hresetn: hready 1 at E2, expected 0 from hreadyout");
+            end
+            if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+                fail($sformatf("held read cut by hresetn: hreadyout %b hresp %b after E2, expected 1 and 0", hreadyout,
+                               hresp));
+            end else begin
+                progress($sformatf("held read cut by hresetn 0.10 ns after E1: hready %b at E2, hreadyout 1 hresp 0 after E2",
+                                   ready_at_edge));
+            end
+
+            // end the second reset at its minimum length, then read back
+            #(ahb_reset_fall_ns + ahb_reset_ns - now_ns());
+            ahb_reset_release();
+            wait_bridge("after the held read cut by hresetn");
+            reg_check(CTRL, 0, 32'h7, "CTRL after the held read cut by hresetn");
+        endtask
+
         static task test_ahb_reset();
             bit [31:0] d;
             bit e;
@@ -2756,6 +2858,8 @@ module gordes_ulc_tb;
             bit [31:0] prior;
             bit [31:0] value;
             int outcome;
+            ahb_reset_in_held_read();
+
             start_core(0);
             load_sets(32'h0000000f);
             sink_mode = SINK_RANDOM;
@@ -2889,7 +2993,9 @@ module gordes_ulc_tb;
                 end
                 wait (core_rst_n && hresetn);
 
-                // first access after the last reset ends
+                // First access after the last reset ends. After an AHB reset alone its address phase starts
+                // at once, in the hclk cycle in which hresetn rose. A core reset ends at any phase, so after
+                // one the access waits for an hclk edge.
                 if (kind == 0) begin
                     #(0.2);
                     ahb_transfer(0, FIRST_PRB, 0, 3'b010, 1, d, e, a);
@@ -2898,7 +3004,7 @@ module gordes_ulc_tb;
                     end
                 end else begin
                     cut_write_outcome(outcome);
-                    ahb_transfer(0, FIRST_PRB, 0, 3'b010, 1, d, e, a);
+                    ahb_transfer(0, FIRST_PRB, 0, 3'b010, kind == 2, d, e, a);
                     if (kind == 1 && (e || !cut_value_ok(outcome, d[8:0], prior[8:0], value[8:0]))) begin
                         fail($sformatf("FIRST_PRB reads %h ERROR %b after an AHB reset %0d ns into a write, expected %h (old %h, new %h, outcome %0d)",
                                        d[8:0], e, step, outcome == CUT_DONE ? value[8:0] : prior[8:0], prior[8:0],
@@ -3515,6 +3621,8 @@ module gordes_ulc_tb;
         core_release_edges = 0;
         ahb_window = 0;
         ahb_reset_edges = 0;
+        ahb_powerup = 1;
+        ahb_powerup_misses = 0;
         reset_checks = 0;
         held = 0;
         held_beat = 0;
@@ -3524,7 +3632,9 @@ module gordes_ulc_tb;
         ahb_sample_ns = -1.0;
         ahb_reset_fall_ns = -1.0;
         last_core_edge_ns = 0.0;
-        last_hclk_edge_ns = 0.0;
+        last_hclk_edge_ns = -1.0;
+        ahb_releases = 0;
+        ahb_release_latest_ns = 0.0;
         cut_phase = -1.0;
         for (int g = 0; g < group_count; g++) begin
             grp_next[g] = 0;
@@ -3654,7 +3764,10 @@ module gordes_ulc_tb;
         #(4.9);
         bench_live = 1;
         #(ahb_reset_ns);
-        hresetn = 1'b1;
+        Steps::ahb_reset_release();
+        ahb_powerup = 0;
+        progress($sformatf("power-up AHB reset with hready fed back: %0d hclk edges checked, %0d without hreadyout 1 and hresp 0",
+                           ahb_reset_edges, ahb_powerup_misses));
         #(core_reset_ns - ahb_reset_ns + 0.25);
         core_rst_n = 1'b1;
         Steps::wait_core(8);
@@ -3689,6 +3802,8 @@ module gordes_ulc_tb;
         end
 
         sb_final();
+        progress($sformatf("%0d hresetn releases checked, the latest %0.3f ns after an hclk edge", ahb_releases,
+                           ahb_release_latest_ns));
         progress($sformatf("%0d PRBs and %0d layer packets checked, %0d sample beats in, %0d reset-window edges checked, %0d AHB reset edges checked, %0d held beats checked",
                            prbs_out, layers_out, sample_beats_in, reset_checks, ahb_reset_edges, axi_checks));
         finish_bench();
