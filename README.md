@@ -75,7 +75,7 @@ only for `make model`.
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, then synthesis through placement, the floorplan and scan rules (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, scan replacement, placement and chain stitching into `build/flow` |
-| `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database (where it adds cells, every net is routed again from its guides; `ECO_KEEP_ROUTING=1` keeps the other nets' wiring and `ECO_HOLD_ROUTING=1` holds it as special wiring; the nets that `ECO_EXTRA_NETS` names are routed again, with the rest held), fill and GDS |
+| `make cts route eco finish` | Clock tree, routing, the timing ECO on the routed database (where it adds cells, the changed nets and those that `ECO_EXTRA_NETS` names are routed again with every other net's wiring held), fill and GDS |
 | `make eco-check-bad-input` | The ECO stage's DRC check on a database with a short laid in, which must report it |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC (see `doc/integration.rst`) |
 | `make views-compare` | The Liberty models' arcs and clock insertion beside the block's own extracted timing |
@@ -116,18 +116,26 @@ only for `make model`.
   `signoff/pending`. Five lanes hold 320 with the
   same input. Six lanes give 57,307 cells, seven 63,660; only five are
   implemented.
-- The AHB slave holds an access's data phase through its internal reset only
-  while `hready` is low, so the interconnect must keep `hready` high while
-  `hresetn` is low, as AHB-Lite systems do (interface, Clocks and resets). The
-  four-state Icarus simulation cannot show the power-up fault, because an
-  `if` on an unknown condition takes its else branch. The bench's check from
-  the first `hclk` edge catches it in sign-off's gate-level runs from random
-  and all-ones starts.
-- The ECO stage's list of nets to route again (`flow/backend.mk`) holds net
-  names of a route at 12 threads. A route at another thread count lays other
-  wires, and sign-off's routing check may then find another marker that the
-  router missed. Held routing does not count corner spacing against the held
-  wiring, which is why the list names the two neighbours of the first net.
+- The AHB slave samples `hresetn` to hold the data phase of an access in the
+  first cycle after the release, so `hresetn` must rise with the timing of an
+  AHB input (interface, Clocks and resets), and it is timed so in sign-off.
+  The bench checks `hreadyout` from the first `hclk` edge of every AHB reset
+  with `hready` fed back from `hreadyout`. Power-up from random register
+  states is reached only in sign-off's gate-level runs, from three random
+  starts and all ones on each netlist, so a start state that holds a data
+  phase is met there by chance; `test=ahb_reset` reaches that state on
+  purpose at the first edge of a later AHB reset. The four-state Icarus
+  simulation cannot show it, because an `if` on an unknown condition takes
+  its else branch.
+- The ECO stage routes again only the nets that its own repair changes, with
+  every other net's wiring held as special wiring (`ECO_HOLD_ROUTING`, which
+  make sets), and then checks DRC over the rerouted area against the routed
+  database. Held routing does not count corner spacing against the held
+  wiring, so a rerouted net can meet a neighbour at an M3 corner; the list
+  of nets that the layout of c9249b0 needed routed again, for a marker that
+  the router missed, therefore named two neighbours of the first net. That
+  list is kept in `flow/eco_nets_c9249b0.mk` and read by no build. See the
+  [ECO record](runs/2026-12-24-eco-held-routing.rst).
 - Hold at FF has 2.1 ps of margin (run 38), on a lane path, with no ECO
   buffer. `scan_en` holds 9.6 ps at FF.
 - The clock tree stage does not repeat exactly: its last
@@ -137,11 +145,6 @@ only for `make model`.
   has not been built. The stage also reads `scan_chains.txt` and writes its
   reordered chains over it, so a second run of the stage in one folder reads
   its own output.
-- ECO with added cells: the stage routes every net again from its guides
-  when it adds cells, because keeping the other nets' wiring stopped on
-  DRT-1231 at pins of untouched nets (runs 19 and 21), so one added buffer
-  costs a full detailed route; see the
-  [ECO record](runs/2026-12-24-eco-held-routing.rst).
 - The clock tree has 326.2 ps of insertion at SS on extracted wires (run 38)
   and about 2,000 hold buffers. A flat block of this size is commonly built
   with well under 300 ps and a few hundred hold buffers. The four trunk levels
