@@ -92,10 +92,10 @@ S1 to S6 from the second.
        it, at 0, by case analysis.
      - Count of unclocked registers in the flow session after the clock
        tree, and on the final extraction with each sign-off mode's SDC,
-       which must be 0 (shift: 0 of 9,590 in run 38). Sign-off timing in
+       which must be 0 (shift: 0 of 9,590 in run 41). Sign-off timing in
        ``shift`` at SS and FF, which also times ``scan_en`` to every SE pin
-       and clock gate test enable (run 38: 9,771 endpoints, setup +5,028 ps
-       at SS, hold +9.6 ps at FF).
+       and clock gate test enable (run 42: setup +5,013 ps at SS; a session
+       on run 41's final database: 9,768 endpoints, hold +20.4 ps at FF).
    * - R9
      - A cell ceiling of twice the estimate was thought impossible to set.
      - none

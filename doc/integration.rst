@@ -207,9 +207,9 @@ so you need no phase relation between them.
 
 Each clock has its own tree inside the block, from a buffer under its pin.
 The models carry the tree's insertion delay in every arc, and state it on
-each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 38
-the mean arrival at the registers was 284.0 ps at SS and 191.1 ps at FF for
-``core_clk``, and 71.6 and 42.7 ps for ``hclk`` (the own clock report on
+each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. In run 41
+the mean arrival at the registers was 277.9 ps at SS and 186.3 ps at FF for
+``core_clk``, and 72.6 and 43.7 ps for ``hclk`` (the own clock report on
 extracted wires, which does not time TT). Do not add the block's latency again with ``set_clock_latency``.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -283,7 +283,7 @@ uncertainties above.
 
 ``make views-compare`` times the block with each corner's SPEF, with every
 compared port at an ideal edge of its clock, and prints the models' arcs
-beside the block's own timing. Run 38, whose views are the committed models, gave
+beside the block's own timing. Run 41, whose views are the committed models, gave
 these figures, in ps and with 4 fF
 on the outputs:
 
@@ -309,142 +309,142 @@ on the outputs:
      - Block, 5% derate
    * - ``s_sample_tdata[0]``
      - Setup to ``core_clk``
-     - -68.9
-     - -68.9
-     - -49.0
-     - -86.2
-     - -86.2
-     - -74.4
+     - -63.9
+     - -63.9
+     - -44.2
+     - -83.3
+     - -83.3
+     - -71.5
    * - ``s_sample_tdata[0]``
      - Hold to ``core_clk``
-     - 116.1
-     - 116.1
-     - 135.5
-     - 111.6
-     - 111.6
-     - 123.9
+     - 111.5
+     - 111.5
+     - 130.7
+     - 108.3
+     - 108.3
+     - 120.5
    * - ``s_desc_tvalid``
      - Setup to ``core_clk``
-     - -49.4
-     - -49.4
-     - -30.6
-     - -70.5
-     - -70.5
-     - -58.9
+     - -42.0
+     - -42.0
+     - -23.0
+     - -68.4
+     - -68.4
+     - -56.8
    * - ``s_desc_tvalid``
      - Hold to ``core_clk``
-     - 121.5
-     - 121.5
-     - 139.7
-     - 101.6
-     - 101.6
-     - 113.2
+     - 118.8
+     - 118.8
+     - 137.1
+     - 100.6
+     - 100.6
+     - 112.1
    * - ``hwdata[0]``
      - Setup to ``hclk``
-     - 53.6
-     - 53.6
-     - 59.4
-     - 16.9
-     - 16.9
-     - 20.0
+     - 51.6
+     - 51.6
+     - 57.6
+     - 15.3
+     - 15.3
+     - 18.5
    * - ``hwdata[0]``
      - Hold to ``hclk``
-     - -23.7
-     - -23.7
-     - -17.8
-     - 1.3
-     - 1.3
-     - 4.6
+     - -21.6
+     - -21.6
+     - -15.5
+     - 2.9
+     - 2.9
+     - 6.4
    * - ``m_layer_tdata[0]``
      - Clock to output, late
-     - 391.9
-     - 380.9
-     - 399.9
-     - 243.7
-     - 238.7
-     - 250.7
-   * - ``m_layer_tdata[0]``
-     - Clock to output, early
-     - 389.5
-     - 358.3
-     - 340.4
-     - 243.7
-     - 226.0
-     - 214.7
-   * - ``s_sample_tready``
-     - Clock to output, late
-     - 455.8
-     - 444.4
-     - 466.6
-     - 276.1
-     - 270.9
-     - 284.5
-   * - ``s_sample_tready``
-     - Clock to output, early
-     - 446.4
-     - 417.8
-     - 396.9
-     - 274.4
-     - 258.5
-     - 245.5
-   * - ``hrdata[0]``
-     - Clock to output, late
-     - 179.3
-     - 168.3
-     - 176.7
-     - 97.9
-     - 92.9
-     - 97.6
-   * - ``hrdata[0]``
-     - Clock to output, early
-     - 177.1
-     - 157.1
-     - 149.2
-     - 97.7
-     - 87.8
-     - 83.4
-   * - ``core_clk``
-     - Insertion, early
-     - 137.3
-     - 137.2
-     - 130.4
-     - 93.4
-     - 93.4
-     - 88.8
-   * - ``core_clk``
-     - Insertion, late
-     - 312.3
-     - 312.3
-     - 327.9
-     - 217.8
-     - 217.8
+     - 377.4
+     - 366.6
+     - 384.9
+     - 233.6
      - 228.7
+     - 240.2
+   * - ``m_layer_tdata[0]``
+     - Clock to output, early
+     - 373.7
+     - 342.2
+     - 325.1
+     - 233.1
+     - 215.8
+     - 205.0
+   * - ``s_sample_tready``
+     - Clock to output, late
+     - 453.5
+     - 441.9
+     - 464.0
+     - 274.9
+     - 269.7
+     - 283.2
+   * - ``s_sample_tready``
+     - Clock to output, early
+     - 443.4
+     - 414.2
+     - 393.5
+     - 272.2
+     - 256.5
+     - 243.7
+   * - ``hrdata[0]``
+     - Clock to output, late
+     - 185.3
+     - 174.3
+     - 183.0
+     - 100.7
+     - 95.7
+     - 100.5
+   * - ``hrdata[0]``
+     - Clock to output, early
+     - 182.5
+     - 162.0
+     - 153.9
+     - 100.4
+     - 90.2
+     - 85.7
+   * - ``core_clk``
+     - Insertion, early
+     - 130.0
+     - 130.0
+     - 123.5
+     - 91.2
+     - 91.2
+     - 86.7
+   * - ``core_clk``
+     - Insertion, late
+     - 313.0
+     - 313.0
+     - 328.7
+     - 223.8
+     - 223.8
+     - 235.0
    * - ``hclk``
      - Insertion, early
-     - 40.0
-     - 40.0
-     - 38.0
-     - 27.6
-     - 27.6
-     - 26.3
+     - 40.7
+     - 40.7
+     - 38.7
+     - 27.8
+     - 27.8
+     - 26.4
    * - ``hclk``
      - Insertion, late
-     - 47.3
-     - 47.3
-     - 49.6
-     - 32.9
-     - 32.9
-     - 34.5
+     - 51.5
+     - 51.5
+     - 54.0
+     - 36.7
+     - 36.7
+     - 38.5
 
 Setup, hold and clock insertion in the models equal the block's own timing
 without derate. The clock-to-output arcs differ. The model's arc lies 11 ps
 (SS) and 5 ps (FF) above the block's latest arrival, which is pessimistic
 for your setup. It serves early paths too, though, and the block's earliest
-arrival comes sooner: over every output of run 38 it lay up to 34.6 ps (SS)
-and 19.1 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
+arrival comes sooner: over every output of run 41 it lay up to 35.1 ps (SS)
+and 19.4 ps (FF) before the model's arc, at ``scan_out[6]``. Against the
 block's own timing with its derate, the input hold of the ports above grows
-by up to 19.4 ps (SS) and 12.3 ps (FF), and the early clock-to-output falls
-by up to 49.5 ps and 29.0 ps. Keep these margins on hold at the block's
+by up to 19.2 ps (SS) and 12.2 ps (FF), and the early clock-to-output falls
+by up to 49.9 ps and 28.5 ps. Keep these margins on hold at the block's
 ports, for example with ``set_clock_uncertainty -hold`` on the paths to and
 from its pins, or time those paths flat from the block's netlist and SPEF.
 
@@ -514,7 +514,7 @@ the crossings are bounded at one shift period.
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flip-flops and are
-balanced, and chain 7 holds the ``hclk`` flip-flops. In run 38 chains 0 to 6
+balanced, and chain 7 holds the ``hclk`` flip-flops. In run 41 chains 0 to 6
 hold 1,355 or 1,356 flip-flops each (9,489 in all) and chain 7 holds 88.
 Chains 0, 2 and 4 invert. Each chain stays in one
 clock domain and has no lockup latch, so where you join chains of different
@@ -531,9 +531,9 @@ analysis in your functional mode.
 Power at the workload
 ---------------------
 
-Sign-off gives 82.1 mW at TT on the bench's sustained workload in run 38, of
+Sign-off gives 82.2 mW at TT on the bench's sustained workload in run 42, of
 which 55.2 mW is the nine SRAM macros (from their Liberty and the
-specification's 3 mW for each), 7.1 mW the clock
+specification's 3 mW for each), 7.2 mW the clock
 network and 1.4 mW leakage. The activity comes from a simulation without
 cell delays, so glitch power is not included, and the SRAM figures are
 estimates.
@@ -552,7 +552,7 @@ Open items
        them by 10%)
      - Replace them with your memory compiler's macros of the same size and
        pins, and time the block again with their views
-   * - Hold at FF has 2.1 ps of margin inside the block (run 38), and flat
+   * - Hold at FF has 1.5 ps of margin inside the block (run 42), and flat
        timing at a top has read hold inside a block 4 to 6 ps worse than the
        block alone
      - Time the block flat from its netlist and SPEF at FF, or add hold
@@ -561,8 +561,8 @@ Open items
        block
      - Analyse your own grid with the block's current map if your M8 pitch
        is coarser
-   * - The model's early clock-to-output lies up to 34.6 ps (SS) above the
-       block's earliest output arrival (run 38)
+   * - The model's early clock-to-output lies up to 35.1 ps (SS) above the
+       block's earliest output arrival (run 41)
      - Keep the hold margins given under Timing models on paths from the
        block's outputs
 

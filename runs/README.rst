@@ -535,3 +535,30 @@ cross an SRAM rest on its typical-only view and are estimates.
        the same route markers by iteration and the same three ECO nets.
        **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing; every own check
        passes; 2 h 47 min; ``runs/signoff.csv`` unchanged
+   * - 41
+     - 144649e, 2026-12-26 18:09
+     - ``make signoff`` in a new checkout, end to end
+     - +21.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,689
+     - ``hresetn`` at the AHB slave's hold condition, timed as an AHB input.
+       12 threads, 3 h 15 min beside a CI rehearsal. Detailed route 20,070,
+       3,644, 3,088, 113, 4, 4, 0 (1 h 51 min, 25.6 GB); ECO without a
+       buffer, no routing ECO. SIGNOFF FAIL on ``sdc`` (no port budget for
+       ``hresetn``) and ``rebuilt`` (run 38's models); every own check
+       passes (`AHB reset with hready fed back <2026-12-26-ahb-reset.rst>`_)
+   * - 42
+     - 5bed0f8, 2026-12-26 21:27
+     - sign-off on run 41's folder with its views committed
+     - +21.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,689
+     - Nothing rebuilt. **SIGNOFF PASS**, 29 checks; sign-off setup +53.7 ps
+       (func, SS), hold +1.5 ps (FF); ``runs/signoff.csv`` from its
+       ``--record``

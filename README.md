@@ -7,62 +7,54 @@ every PRB. One instance serves 91 PRBs of a 100 MHz carrier for up to four
 layers. It is built as the flat ASAP7 hard macro `gordes_ulc` at 1.0 GHz, with
 five MAC lanes, nine SRAM macros and about 52,000 cells.
 
-![Final layout of run 38](runs/layout.png)
+![Final layout of run 41](runs/layout.png)
 
-The picture is the final database of run 38, drawn by
+The picture is the final database of run 41, drawn by
 `flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
 unit and lane, the clock tree, and signal wires by layer.
 
-**Status.** Release 1.2 had four faults, repaired here: a skipped PRB that was
-its descriptor's last kept its staging slot when no descriptor followed,
-`hreadyout` could be low at the first `hclk` edge after power-up, sign-off's
-`shift` mode left every register behind a clock gate and every `scan_en`
-path untimed, and six and seven lanes miss their PRB rate under sample
+**Status.** The design is commit 5bed0f8, whose AHB slave holds a data phase
+in its internal reset only while `hresetn` is high at the port. Run 41, a
+clean `make signoff` of 144649e (the same RTL, constraints and flow), laid it
+out with no routing ECO. Run 42, `signoff run --record` on run 41's folder at
+5bed0f8, where `handoff/` holds run 41's models and the configuration gives
+`hresetn` its AHB budget, gave **SIGNOFF PASS** (29 checks passed; frozen,
+antenna, levels, faults and record had nothing to judge), and every own
+check passed in run 41. Run 43, a clean `make signoff` of 5bed0f8 in a new
+checkout, was started at 21:19; the [record of runs 41 to 43](runs/2026-12-26-ahb-reset.rst)
+gives its result. Six and seven lanes miss their PRB rate under sample
 orders in which one group runs ahead into a sixth position (a listed miss,
-below). The repaired design was laid out once:
-run 37 was `make signoff` of 015ff77 at 12 threads in a new checkout, 2 h 40
-min end to end. Its sign-off failed `routing` on one M4 marker between a VDD
-rail and a signal net, which the router's own count had missed, and
-`rebuilt`, since `handoff/` still held release 1.2's models. The ECO stage
-now routes that net and two neighbours again with every other net's wiring
-held (57ba62f). Run 38, the ECO stage onward in run 37's folder at 57ba62f,
-passed every sign-off check but `rebuilt`. Its models are now in `handoff/`
-(1c58a04), and run 39, `signoff run --record` on run 38's folder at 1c58a04
-with nothing rebuilt, gave **SIGNOFF PASS** (29 checks passed, `lock` and
-`rebuilt` among them; frozen, antenna, levels, faults and record had nothing
-to judge). Every own check passed in run 38. Run 40, a second clean `make
-signoff` of 1c58a04 in a new checkout, rebuilt run 38's views, netlists and
-SPEF exactly and gave **SIGNOFF PASS** (29 checks, `lock` and `rebuilt`
-passing), with `runs/signoff.csv` unchanged, and every own check passed; it
-exited 0 after 2 h 47 min. See the [record of runs 36 to 40](runs/2026-12-26-repairs.rst).
+below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles; the alternating sample order also gives 320 | 38, bench |
-| Core clock | 1.0 GHz at SS, both modes | setup +60.6 ps (func, SS), +984.6 ps (shift, SS) | 38, sign-off |
-| Hold | met at every corner | +2.1 ps at FF, +17.6 ps at SS (both modes) | 38, sign-off |
-| Shift mode | gated registers and `scan_en` timed | 0 of 9,590 registers unclocked with the shift SDC; `scan_en` to 9,771 SE pins and clock gate test enables: setup +5,028 ps at SS, hold +9.6 ps at FF | 38, own check and sign-off |
-| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 252.3 to 326.2 ps at SS (42.3 ps from the mean of 284.0 ps), 168.2 to 223.3 ps at FF; SRAM leads 48.8 to 67.3 ps | 38, own clock report |
-| Clock edges | 60 ps at TT (sign-off) | 44.8 ps | 38, sign-off |
-| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.92% at the floorplan | 38, sign-off goals and own floorplan check |
-| Routing | 0 markers | 0 after seven detailed-route iterations (94 min, 25.5 GB peak), 0 after the ECO's route of three nets with the rest held (73 s); 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 37 route, 38 ECO and sign-off |
-| SLVT share | at most 32% of cells | 26.89% | 38, own check |
-| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 38, sign-off |
-| Power | | 82.1 mW at TT on the workload (estimate, SRAMs from their Liberty) | 38, sign-off |
-| Size | nearest 50,000 cells | 52,481 cells at synthesis, 55,788 placed | 38, sign-off |
-| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.7% lines, 98.9% branches, 29/30 and 20/20 | 38, sign-off |
+| Sustained rate | at most 320 cycles a PRB, no lane stall | 320 cycles, 0 stall cycles; the alternating sample order also gives 320 | 42, bench |
+| Core clock | 1.0 GHz at SS, both modes | setup +53.7 ps (func, SS), +992.6 ps (shift, SS) | 42, sign-off |
+| Hold | met at every corner | +1.5 ps at FF, +25.1 ps at SS (both modes) | 42, sign-off |
+| Shift mode | gated registers and `scan_en` timed | 0 of 9,590 registers unclocked with the shift SDC; `scan_en` to 9,768 SE pins and clock gate test enables: setup +5,013 ps at SS, hold +20.4 ps at FF | 41, own check and session; 42, sign-off |
+| Clock tree | own limits: 50 ps of the mean, 400 ps, SRAM lead 45 to 75 ps at FF | core_clk 251.2 to 324.8 ps at SS (46.8 ps from the mean of 277.9 ps), 167.7 to 228.6 ps at FF; SRAM leads 51.6 to 68.9 ps | 41, own clock report |
+| Clock edges | 60 ps at TT (sign-off) | 37.9 ps | 42, sign-off |
+| Outline | 2:1 at 53% starting utilization | die 250.02 x 125.01 um (31,255.0 um2), 52.92% at the floorplan | 42, sign-off goals; 41, own floorplan check |
+| Routing | 0 markers | 0 after seven detailed-route iterations (1 h 51 min beside other work, 25.6 GB peak), no routing ECO; 0 DRC markers outside the stock rules, on the 68 of 338 windows that the command draws | 41 route, 42 sign-off |
+| SLVT share | at most 32% of cells | 26.99% | 41, own check |
+| IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 42, sign-off |
+| Power | | 82.2 mW at TT on the workload (estimate, SRAMs from their Liberty) | 42, sign-off |
+| Size | nearest 50,000 cells | 52,484 cells at synthesis, 55,847 placed | 42, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.7% lines, 98.9% branches, 29/30 and 20/20 | 42, sign-off |
 
-The figures are in `runs/signoff.csv` (run 39's `--record`). The own checks
-of run 38 (scan flush, clock report, SLVT share, lane slack, unclocked
+The figures are in `runs/signoff.csv` (run 42's `--record`). The own checks
+of run 41 (scan flush, clock report, SLVT share, lane slack, unclocked
 registers in the flow session and on the final database in both modes,
 floorplan rules, four-state reset) are listed in the run record.
 
 ## Release
 
 No release has been cut from the repaired design. Release 1.2 is commit
-ba6603e (tag v1.2), signed off on run 34's database with the four faults
-above. Release 1.1 was commit 20bea3b (tag v1.1, run 22's database), and
-release 1.0 commit 0a5e28b (tag v1.0, run 13's database).
+ba6603e (tag v1.2), signed off on run 34's database. It has the faults that
+the [repairs to release 1.2](runs/2026-12-26-repairs.rst) and the
+[AHB reset record](runs/2026-12-26-ahb-reset.rst) describe. Release 1.1 was
+commit 20bea3b (tag v1.1, run 22's database), and release 1.0 commit 0a5e28b
+(tag v1.0, run 13's database).
 
 ## Using it
 
@@ -136,8 +128,8 @@ only for `make model`.
   the router missed, therefore named two neighbours of the first net. That
   list is kept in `flow/eco_nets_c9249b0.mk` and read by no build. See the
   [ECO record](runs/2026-12-24-eco-held-routing.rst).
-- Hold at FF has 2.1 ps of margin (run 38), on a lane path, with no ECO
-  buffer. `scan_en` holds 9.6 ps at FF.
+- Hold at FF has 1.5 ps of margin (run 42), from `scan_in[5]` to an SI pin
+  of the output buffer, with no ECO buffer. `scan_en` holds 20.4 ps at FF.
 - The clock tree stage does not repeat exactly: its last
   `optimize_mirroring` left four cell orientations apart between runs 32 and
   34, and two between two probe runs from one database. The routing stage's
@@ -145,12 +137,13 @@ only for `make model`.
   has not been built. The stage also reads `scan_chains.txt` and writes its
   reordered chains over it, so a second run of the stage in one folder reads
   its own output.
-- The clock tree has 326.2 ps of insertion at SS on extracted wires (run 38)
+- The clock tree has 324.8 ps of insertion at SS on extracted wires (run 41)
   and about 2,000 hold buffers. A flat block of this size is commonly built
   with well under 300 ps and a few hundred hold buffers. The four trunk levels
   take about 150 ps at SS.
-- The detailed route takes about 1 h 35 min and 25.5 GB at 12 threads (run
-  37), so two routes do not fit in the machine's 47 GB at once.
+- The detailed route takes about 1 h 35 min and 25.6 GB at 12 threads (runs
+  37 and 41; 1 h 51 min in run 41 beside other work), so two routes do not
+  fit in the machine's 47 GB at once.
 - Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
   read-only event counters, which needs 2^31 events. The unit bench
   `tests/counter_wrap` reaches it through a simulator deposit. The top-level
