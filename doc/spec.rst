@@ -342,6 +342,12 @@ synchronized reset, so they fall on the first ``core_clk`` edge after
 asynchronous fall would reach the neighbours' stream registers at an arbitrary
 point of the cycle, which static timing cannot check.
 
+The AHB slave also reads ``hresetn`` at the port. While its synchronized
+reset still runs, it holds the data phase of an access only if ``hresetn``
+is high, so ``hreadyout`` is high from the first ``hclk`` edge of an AHB
+reset whatever ``hready`` and its registers without reset hold. That path is
+timed as an AHB input, with recovery and removal at the synchronizer.
+
 The minimum reset lengths in the interface document cover the synchronizer
 (two edges), one edge for the synchronous reset of every register, and the
 crossing of the reset state to the other domain (three edges of that clock).
