@@ -156,7 +156,27 @@ Confirming clean run (run 43)
 -----------------------------
 
 Run 43 is ``make signoff`` of 5bed0f8 (12 threads by default) in a new
-checkout with an empty build folder, started at 21:19.
+checkout with an empty build folder, started at 21:19 with the machine to
+itself. Synthesis and the clock tree stage's report came out equal to run
+41's, the detailed route gave the same markers by iteration (20,070, 3,644,
+3,088, 113, 4, 4, 0), and the ECO stage made the same two swaps.
+``optimize_mirroring`` mirrored 17,737 instances against run 41's 17,736,
+the stage's known lack of repeatability, and the result still came out
+equal: the views' LEF, both Liberty models, netlists, SDCs and ``final.v``
+are byte for byte run 41's, the SPEF views are equal but for their date, and
+the GDS differs in 1,592 bytes of its date fields.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS gordes_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` wrote ``runs/signoff.csv`` equal to run 42's. The verdict
+came at 00:30, 3 h 10 min after the start.
+Every own check passed (145 PASS lines, no FAIL), each line equal to run
+41's. ``make signoff``
+exited 0 at 00:40, after 3 h 21 min.
 
 Not run: the release bars (``--release``). The list of nets that the ECO
 stage routed again in the layout of c9249b0 is kept in

@@ -562,3 +562,16 @@ cross an SRAM rest on its typical-only view and are estimates.
      - Nothing rebuilt. **SIGNOFF PASS**, 29 checks; sign-off setup +53.7 ps
        (func, SS), hold +1.5 ps (FF); ``runs/signoff.csv`` from its
        ``--record``
+   * - 43
+     - 5bed0f8, 2026-12-26 21:19
+     - ``make signoff`` in a new checkout, end to end
+     - +21.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,689
+     - 12 threads. Rebuilt run 41's views, netlists and SPEF exactly, with
+       the same route markers by iteration and no routing ECO. **SIGNOFF
+       PASS**, 29 checks, ``rebuilt`` passing; every own check passes; 3 h
+       21 min; ``runs/signoff.csv`` unchanged

@@ -13,18 +13,16 @@ The picture is the final database of run 41, drawn by
 `flow/scripts/final_image.py` (`make layout-image`): SRAMs, standard cells by
 unit and lane, the clock tree, and signal wires by layer.
 
-**Status.** The design is commit 5bed0f8, whose AHB slave holds a data phase
-in its internal reset only while `hresetn` is high at the port. Run 41, a
-clean `make signoff` of 144649e (the same RTL, constraints and flow), laid it
-out with no routing ECO. Run 42, `signoff run --record` on run 41's folder at
-5bed0f8, where `handoff/` holds run 41's models and the configuration gives
-`hresetn` its AHB budget, gave **SIGNOFF PASS** (29 checks passed; frozen,
-antenna, levels, faults and record had nothing to judge), and every own
-check passed in run 41. Run 43, a clean `make signoff` of 5bed0f8 in a new
-checkout, was started at 21:19; the [record of runs 41 to 43](runs/2026-12-26-ahb-reset.rst)
-gives its result. Six and seven lanes miss their PRB rate under sample
-orders in which one group runs ahead into a sixth position (a listed miss,
-below).
+**Status.** Signed off. The design is commit 5bed0f8, whose AHB slave holds
+a data phase in its internal reset only while `hresetn` is high at the port.
+Run 43, a clean `make signoff` of 5bed0f8 in a new checkout (12 threads, 3 h
+21 min), gave **SIGNOFF PASS** (29 checks passed, `lock` and `rebuilt` among
+them; frozen, antenna, levels, faults and record had nothing to judge), and
+every own check passed. It rebuilt the views, netlists and SPEF of run 41
+exactly, so the figures below, from runs 41 and 42, are its figures too. See
+the [record of runs 41 to 43](runs/2026-12-26-ahb-reset.rst). Six and seven
+lanes miss their PRB rate under sample orders in which one group runs ahead
+into a sixth position (a listed miss, below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
