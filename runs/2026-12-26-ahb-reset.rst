@@ -173,10 +173,9 @@ the GDS differs in 1,592 bytes of its date fields.
    SIGNOFF PASS gordes_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Its ``--record`` wrote ``runs/signoff.csv`` equal to run 42's. The verdict
-came at 00:30, 3 h 10 min after the start.
-Every own check passed (145 PASS lines, no FAIL), each line equal to run
-41's. ``make signoff``
-exited 0 at 00:40, after 3 h 21 min.
+came at 00:30, 3 h 10 min after the start. Every own check passed (145 PASS
+lines, no FAIL), each line equal to run 41's, and ``make signoff`` exited 0
+at 00:40, after 3 h 21 min.
 
 Not run: the release bars (``--release``). The list of nets that the ECO
 stage routed again in the layout of c9249b0 is kept in
