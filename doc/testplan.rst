@@ -158,9 +158,13 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        queued, whose PRB group 7 leaves out. Once the other groups have sent
        it, every group sends the next PRB, and the skipped PRB's slot must be
        freed (``STATUS[12:8]`` one slot held). The same with two PRBs
-       skipped as a descriptor's last two
+       skipped as a descriptor's last two. Set 0 is loaded with set 3 and
+       no descriptor names it. Once both descriptors have left, sets 3 and
+       0 are rewritten, and each header must be taken at once with
+       ``SET_CONFLICT_COUNT`` unchanged. The two PRBs still held are then
+       sent, one on each rewritten set, and checked against the new weights
      - R3, S2, skip rule, drop after reset, position rule of the protocol
-       models (decision 3)
+       models (decision 3), set counts
    * - core_reset
      - Core reset at its minimum length in beat 30 of a weight packet, in
        subcarrier 5 of a group's PRB and after beat 3 of a layer packet,
@@ -335,6 +339,16 @@ in by hand except in the last row. The copies were built and run outside the rep
    * - Counter read bit 31 forced to 0
      - ``tests/counter_wrap``
      - counter_wrap fails on the read after the carry into bit 31
+   * - Retire of a descriptor whose last PRB is skipped keeps the set of
+       the previous retire
+     - skip
+     - sets 3 and 0 rewritten after the skipped descriptors left:
+       descriptor stream still busy after 1000 cycles, then
+       SET_CONFLICT_COUNT reads 3ed, expected 0
+   * - Retire of a descriptor whose last PRB is skipped takes the set of
+       the last descriptor that left after an issued PRB
+     - skip
+     - the same two messages
    * - AHB slave reset hold of a data phase not gated by ``hresetn`` at the
        port, with ``hready`` fed back from ``hreadyout``
      - ahb_reset, and registers from 7 of 24 random start states

@@ -2255,9 +2255,11 @@ module gordes_ulc_tb;
         // Core reset, then a descriptor of one PRB v that group 7 leaves out, and nothing else queued.
         // Groups 0 to 6 deliver v before any group starts v + 1, because a packet for v that began only
         // after the skip would lie behind no head and be kept. Then a descriptor of PRBs v + 2 and v + 3,
-        // both left out by group 7, and skipped together when it starts v + 4.
+        // both left out by group 7, and skipped together when it starts v + 4. Set 3 is named by both
+        // descriptors and set 0 by none, so neither may hold a weight packet once they have left.
         static task skip_as_last(input int symbol, input int v);
             int first;
+            bit [31:0] conflicts;
             string what;
             what = $sformatf("symbol %0d, PRB %0d skipped as the last PRB of the only descriptor", symbol, v);
             progress($sformatf("%s, core reset", what));
@@ -2269,7 +2271,7 @@ module gordes_ulc_tb;
             wait_core(10);
             wait_bridge(what);
             start_core(0);
-            load_sets(32'h00000008);
+            load_sets(32'h00000009);
             add_desc(0, symbol, v, 1, 4, 3);
             wait_fh_idle(1000, what);
 
@@ -2324,6 +2326,20 @@ module gordes_ulc_tb;
             for (int g = 0; g < group_count; g++) begin
                 grp_stop[g] = 1 << 30;
             end
+
+            // rewrite sets 3 and 0, each header taken at once
+            what = $sformatf("symbol %0d, sets 3 and 0 rewritten after the skipped descriptors left", symbol);
+            progress(what);
+            reg_read(SET_CONFLICT_COUNT, conflicts);
+            fh_push_weight(3, 65);
+            fh_push_weight(0, 65);
+            wait_fh_idle(1000, what);
+            reg_check(SET_CONFLICT_COUNT, conflicts, 32'hffffffff, {what, ": SET_CONFLICT_COUNT"});
+
+            // send the held PRBs v + 4 and v + 5 with the new weights
+            add_desc(0, symbol, v + 4, 1, 4, 3);
+            add_desc(0, symbol, v + 5, 1, 4, 0);
+            wait_outputs(prb_limit(1000, 2), what);
         endtask
 
         // send PRBs 0 to p - 1 of a symbol, then leave the groups where the list entries say
@@ -3725,7 +3741,7 @@ module gordes_ulc_tb;
             end
             "skip": begin
                 watchdog_fixed = 10000;
-                watchdog_prbs = 71;
+                watchdog_prbs = 73;
             end
             "core_reset": begin
                 watchdog_fixed = 8000;
