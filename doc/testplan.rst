@@ -162,9 +162,23 @@ period comes from ``+period_ns``, and ``hclk`` runs at 2.5 ns.
        no descriptor names it. Once both descriptors have left, sets 3 and
        0 are rewritten, and each header must be taken at once with
        ``SET_CONFLICT_COUNT`` unchanged. The two PRBs still held are then
-       sent, one on each rewritten set, and checked against the new weights
+       sent, one on each rewritten set, and checked against the new weights.
+       Then a descriptor over PRBs q and q + 1 on set 3, whose q + 1 group 7
+       leaves out. Group 7 sends q last and starts q + 2 straight after, so
+       q + 1 is skipped while q is computed, and ``PRB_SKIP_COUNT`` must
+       count the skip before the first beat of q. Set 3 is rewritten at that
+       point, and q must still use the weights that it was queued with.
+       Once q is out, ``STATUS`` must show an empty queue, a second rewrite
+       of set 3 must leave ``SET_CONFLICT_COUNT`` unchanged, and q + 2 is
+       checked against the newest weights. Last, 13 pairs of one-PRB
+       descriptors, u on set 0 and u + 1 on set 3, where group 7 leaves out
+       u + 1 and starts u + 2 from 6 cycles before to 6 cycles after one PRB
+       time (32 x ceil(48 / lanes) cycles) from the beat that completed u,
+       one cycle later in each pair. ``STATUS`` must show an empty queue
+       after each pair, and sets 0 and 3 are then rewritten with
+       ``SET_CONFLICT_COUNT`` unchanged
      - R3, S2, skip rule, drop after reset, position rule of the protocol
-       models (decision 3), set counts
+       models (decision 3), set counts, set hand-over
    * - core_reset
      - Core reset at its minimum length in beat 30 of a weight packet, in
        subcarrier 5 of a group's PRB and after beat 3 of a layer packet,
@@ -349,6 +363,23 @@ in by hand except in the last row. The copies were built and run outside the rep
        the last descriptor that left after an issued PRB
      - skip
      - the same two messages
+   * - Descriptor whose last PRB is skipped while the PRB before it is
+       computed retired at the skip and again after the last weight read
+     - skip
+     - PRB 50 layer 0 subcarrier 2: expected I -28745, seen I -8660, from
+       the rewrite of set 3 during PRB 50
+   * - The same descriptor never retired
+     - skip
+     - descriptor stream still busy after 1400 cycles with the rewrite of
+       set 3 held, then ``STATUS`` queue level 1
+   * - The same descriptor retired at the skip only
+     - skip
+     - the same message as two rows above
+   * - Skip of a descriptor's last PRB not held back when its retire would
+       fall in the cycle of the previous descriptor's retire
+     - skip
+     - PRB 13 skipped 320 cycles after PRB 12 completed: ``STATUS`` queue
+       level 1, expected an empty queue
    * - AHB slave reset hold of a data phase not gated by ``hresetn`` at the
        port, with ``hready`` fed back from ``hreadyout``
      - ahb_reset, and registers from 7 of 24 random start states
@@ -364,6 +395,15 @@ Starts 3, 11, 12, 15, 19, 21 and 24 fail the power-up check at ``hclk`` edge
 1, and the start from all ones passes. Of the twelve sign-off runs only
 ahb_reset fails, with eight errors. The current RTL passes all twelve runs
 and all 25 starts.
+
+The four rows above the last one were run with the current bench on
+copies of the RTL that had passed all twelve runs of the bench before it
+gained the steps that they fail. With the rewrite of set 3 during PRB 50
+taken out of a copy of the bench, the first of them fails on ``STATUS``
+instead, with queue level 127. A copy of the RTL that prints both retire
+cases showed each reached once in the skip run at five, six and seven
+lanes and seeds 1 to 12, the second one by the skip that starts exactly one
+PRB time after u completed.
 
 The release check of ``hresetn`` was seen to fail on two copies of the
 bench, one that released ``hresetn`` 1.75 ns after an ``hclk`` edge in

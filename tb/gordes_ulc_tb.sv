@@ -742,6 +742,9 @@ module gordes_ulc_tb;
     int fft_group;
     bit exp_sample_length;
     int sample_beats_in;
+    longint grp_start_cycle [0:7];
+    int complete_pos;
+    longint complete_cycle;
 
     // sample order, random or alternating by phases of fft_phase_cycles
     localparam int ORDER_RANDOM = 0;
@@ -884,6 +887,9 @@ module gordes_ulc_tb;
         e = fft_list[grp_entry[g]];
         last = (grp_beat[g] == grp_len[g] - 1);
         sample_beats_in = sample_beats_in + 1;
+        if (grp_beat[g] == 0) begin
+            grp_start_cycle[g] = cycle;
+        end
         if (!core_rst_n) begin
             grp_cut[g] = 1;
         end else if (grp_drop[g]) begin
@@ -898,6 +904,10 @@ module gordes_ulc_tb;
                     exp_sample_length = 1;
                 end else begin
                     delivered[e.pos] = delivered[e.pos] | (8'd1 << g);
+                    if (delivered[e.pos] == 8'hff) begin
+                        complete_pos = e.pos;
+                        complete_cycle = cycle;
+                    end
                 end
             end
             grp_beat[g] = -1;
@@ -2240,6 +2250,8 @@ module gordes_ulc_tb;
             reset_groups_apart(4, 6, 1);
             reset_dropped_only(5, 7);
             skip_as_last(8, 40);
+            skip_while_issued(8, 50);
+            skip_at_round_end(9, 0, 6);
         endtask
 
         // check the staging slots held when no descriptor is queued
@@ -2340,6 +2352,161 @@ module gordes_ulc_tb;
             add_desc(0, symbol, v + 4, 1, 4, 3);
             add_desc(0, symbol, v + 5, 1, 4, 0);
             wait_outputs(prb_limit(1000, 2), what);
+        endtask
+
+        // A descriptor of PRBs p and p + 1 on set 3, with p + 1 left out by group 7. Group 7 completes p
+        // last and starts p + 2 straight after, so p + 1 is skipped as the last PRB while p still reads set 3.
+        static task skip_while_issued(input int symbol, input int p);
+            int first;
+            int reads;
+            int beats;
+            bit [31:0] skips;
+            bit [31:0] value;
+            bit [31:0] conflicts;
+            string what;
+            what = $sformatf("symbol %0d, PRB %0d skipped as the last PRB while PRB %0d is issued", symbol, p + 1, p);
+            progress(what);
+            reg_read(PRB_SKIP_COUNT, skips);
+            first = fft_list.size();
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first;
+            end
+            fft_add(0, symbol, p, p + 2);
+            fft_spoil(0, symbol, p + 1, 8'h80, 8'h00, 8'h00);
+            add_desc(0, symbol, p, 2, 4, 3);
+            wait_fh_idle(1000, what);
+
+            // groups 0 to 6 send p and p + 1
+            for (int g = 0; g < 7; g++) begin
+                grp_stop[g] = first + 2;
+            end
+            wait_fft_idle(2000, what);
+            wait_core(50);
+            reg_check(PRB_SKIP_COUNT, skips, 32'hffffffff, {what, ": PRB_SKIP_COUNT before group 7 moves on"});
+
+            // group 7 completes p and starts p + 2, and the skip must be counted before p sends a beat
+            beats = beats_out;
+            grp_stop[7] = first + 3;
+            reads = 0;
+            do begin
+                reg_read(PRB_SKIP_COUNT, value);
+                reads = reads + 1;
+            end while (value == skips && reads < 40);
+            if (value != skips + 1) begin
+                fail($sformatf("%s: PRB_SKIP_COUNT reads %h, expected %h", what, value, skips + 1));
+            end else if (beats_out != beats) begin
+                fail($sformatf("%s: skip counted after %0d beats of PRB %0d", what, beats_out - beats, p));
+            end else begin
+                progress($sformatf("%s: skip counted before the first beat of PRB %0d", what, p));
+            end
+
+            // Rewrite set 3 while p is computed. The descriptor came first, so p must use the old weights.
+            fh_push_weight(3, 65);
+            wait_fh_idle(prb_limit(1000, 1), what);
+            wait_outputs(prb_limit(1000, 1), what);
+            wait_core(50);
+            check_slots_held(1, what);
+
+            // rewrite set 3 again, header taken at once
+            reg_read(SET_CONFLICT_COUNT, conflicts);
+            fh_push_weight(3, 65);
+            wait_fh_idle(1000, what);
+            reg_check(SET_CONFLICT_COUNT, conflicts, 32'hffffffff, {what, ": SET_CONFLICT_COUNT after set 3 rewritten"});
+
+            // send p + 2 with the newest weights
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = 1 << 30;
+            end
+            add_desc(0, symbol, p + 2, 1, 4, 3);
+            wait_outputs(prb_limit(1000, 1), what);
+        endtask
+
+        // One-PRB descriptors of u on set 0 and of u + 1 on set 3, where group 7 leaves out u + 1 and starts
+        // u + 2 a set number of cycles after the beat that completed u. The offsets run from span cycles
+        // below PRB_CYCLES to span above it, so that at one of them the skip of u + 1 meets the end of the
+        // rounds of u and both descriptors leave in consecutive cycles. Each step starts with no rounds
+        // running, which keeps the latency of both beats the same.
+        static task skip_at_round_end(input int symbol, input int u0, input int span);
+            int first;
+            int u;
+            int offset;
+            int steps;
+            int n;
+            longint due;
+            bit [31:0] skips;
+            bit [31:0] prbs;
+            bit [31:0] conflicts;
+            string what;
+            steps = 2 * span + 1;
+            progress($sformatf("symbol %0d, PRB u + 1 skipped %0d to %0d cycles after PRB u completed", symbol,
+                               PRB_CYCLES - span, PRB_CYCLES + span));
+            reg_read(PRB_SKIP_COUNT, skips);
+            reg_read(PRB_COUNT, prbs);
+            first = fft_list.size();
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = first;
+            end
+            fft_add(0, symbol, u0, u0 + 2 * steps);
+            for (int k = 0; k < steps; k++) begin
+                fft_spoil(0, symbol, u0 + 2 * k + 1, 8'h80, 8'h00, 8'h00);
+            end
+
+            for (int k = 0; k < steps; k++) begin
+                u = u0 + 2 * k;
+                offset = PRB_CYCLES - span + k;
+                what = $sformatf("symbol %0d, PRB %0d skipped %0d cycles after PRB %0d completed", symbol, u + 1, offset, u);
+                add_desc(0, symbol, u, 1, 4, 0);
+                add_desc(0, symbol, u + 1, 1, 4, 3);
+                wait_fh_idle(1000, what);
+
+                // groups 0 to 6 send u and u + 1, group 7 sends u in the first step only
+                for (int g = 0; g < group_count; g++) begin
+                    grp_stop[g] = first + 2 * k + 2;
+                end
+                n = 0;
+                while (complete_pos != ring(0, symbol, u) && n < 3000) begin
+                    @(posedge core_clk);
+                    n = n + 1;
+                end
+                if (complete_pos != ring(0, symbol, u)) begin
+                    fail($sformatf("%s: PRB %0d never completed", what, u));
+                    return;
+                end
+
+                // Start u + 2 in group 7 at the offset. It is released a cycle early, because the source
+                // drives its first beat at the next edge.
+                due = complete_cycle + offset - 1;
+                while (cycle < due) begin
+                    @(posedge core_clk);
+                end
+                grp_stop[7] = first + 2 * k + 3;
+                wait_fft_idle(2000, what);
+                if (grp_start_cycle[7] - complete_cycle != offset) begin
+                    fail($sformatf("%s: group 7 started PRB %0d %0d cycles after PRB %0d completed", what, u + 2,
+                                   grp_start_cycle[7] - complete_cycle, u));
+                end
+                wait_outputs(prb_limit(1000, 1), what);
+                wait_core(20);
+                check_slots_held(1, what);
+            end
+            reg_check(PRB_SKIP_COUNT, skips + steps, 32'hffffffff, "PRB_SKIP_COUNT after the skips at the round end");
+            reg_check(PRB_COUNT, prbs + steps, 32'hffffffff, "PRB_COUNT after the skips at the round end");
+
+            // rewrite sets 0 and 3, each header taken at once
+            what = $sformatf("symbol %0d, sets 0 and 3 rewritten after the skips at the round end", symbol);
+            progress(what);
+            reg_read(SET_CONFLICT_COUNT, conflicts);
+            fh_push_weight(0, 65);
+            fh_push_weight(3, 65);
+            wait_fh_idle(1000, what);
+            reg_check(SET_CONFLICT_COUNT, conflicts, 32'hffffffff, {what, ": SET_CONFLICT_COUNT"});
+
+            // send the last u with the new weights of set 3
+            for (int g = 0; g < group_count; g++) begin
+                grp_stop[g] = 1 << 30;
+            end
+            add_desc(0, symbol, u0 + 2 * steps, 1, 4, 3);
+            wait_outputs(prb_limit(1000, 1), what);
         endtask
 
         // send PRBs 0 to p - 1 of a symbol, then leave the groups where the list entries say
@@ -3740,8 +3907,8 @@ module gordes_ulc_tb;
                 watchdog_prbs = 16;
             end
             "skip": begin
-                watchdog_fixed = 10000;
-                watchdog_prbs = 73;
+                watchdog_fixed = 15000;
+                watchdog_prbs = 89;
             end
             "core_reset": begin
                 watchdog_fixed = 8000;
