@@ -575,3 +575,29 @@ cross an SRAM rest on its typical-only view and are estimates.
        the same route markers by iteration and no routing ECO. **SIGNOFF
        PASS**, 29 checks, ``rebuilt`` passing; every own check passes; 3 h
        21 min; ``runs/signoff.csv`` unchanged
+   * - 44
+     - 34fc6c1, 2026-12-27 07:32
+     - ``make signoff`` in a new checkout, end to end
+     - +21.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,689
+     - 12 threads, 2 h 44 min beside bench work and a CI rehearsal. Same
+       route markers by iteration as run 41 (1 h 43 min, 25.3 GB), no
+       routing ECO. **SIGNOFF PASS**, 29 checks, ``rebuilt`` passing; every
+       own check passes (`Retire of a skipped last PRB
+       <2026-12-27-skip-retire.rst>`_)
+   * - 45
+     - c00a0f9, 2026-12-27 10:18
+     - sign-off on run 44's folder with the new skip checks in the bench
+     - +21.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,689
+     - Nothing rebuilt. **SIGNOFF PASS**, 29 checks; bench 16 of 16 and
+       gatesim 24 of 24 with the new skip run; ``runs/signoff.csv``
+       unchanged

@@ -14,15 +14,20 @@ The picture is the final database of run 41, drawn by
 unit and lane, the clock tree, and signal wires by layer.
 
 **Status.** Signed off. The design is commit 5bed0f8, whose AHB slave holds
-a data phase in its internal reset only while `hresetn` is high at the port.
-Run 43, a clean `make signoff` of 5bed0f8 in a new checkout (12 threads, 3 h
-21 min), gave **SIGNOFF PASS** (29 checks passed, `lock` and `rebuilt` among
-them; frozen, antenna, levels, faults and record had nothing to judge), and
-every own check passed. It rebuilt the views, netlists and SPEF of run 41
-exactly, so the figures below, from runs 41 and 42, are its figures too. See
-the [record of runs 41 to 43](runs/2026-12-26-ahb-reset.rst). Six and seven
-lanes miss their PRB rate under sample orders in which one group runs ahead
-into a sixth position (a listed miss, below).
+a data phase in its internal reset only while `hresetn` is high at the port;
+the RTL has not changed since. Run 44, a clean `make signoff` of 34fc6c1 in
+a new checkout (12 threads, 2 h 44 min), gave **SIGNOFF PASS** (29 checks
+passed, `lock` and `rebuilt` among them; frozen, antenna, levels, faults and
+record had nothing to judge), and every own check passed. It rebuilt the
+route of run 41 marker for marker and the same hand-off models. Run 45 is the
+sign-off of c00a0f9 on run 44's folder, whose bench adds the skip run's
+checks of a descriptor that leaves through a skipped last PRB: **SIGNOFF
+PASS**, with the bench and the gate-level runs passing. The figures below,
+from runs 41 and 42, are the figures of runs 44 and 45 too. See the
+[record of runs 41 to 43](runs/2026-12-26-ahb-reset.rst) and the [record of
+runs 44 and 45](runs/2026-12-27-skip-retire.rst). Six and seven lanes miss
+their PRB rate under sample orders in which one group runs ahead into a
+sixth position (a listed miss, below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,12 +43,13 @@ into a sixth position (a listed miss, below).
 | IR drop | 3% per rail | 1.88% VDD, 1.70% VSS | 42, sign-off |
 | Power | | 82.2 mW at TT on the workload (estimate, SRAMs from their Liberty) | 42, sign-off |
 | Size | nearest 50,000 cells | 52,484 cells at synthesis, 55,847 placed | 42, sign-off |
-| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.7% lines, 98.9% branches, 29/30 and 20/20 | 42, sign-off |
+| Verification | 90% lines and branches, 26/30 and 14/20 mutants | 99.7% lines, 98.9% branches, 29/30 and 20/20 | 45, sign-off |
 
-The figures are in `runs/signoff.csv` (run 42's `--record`). The own checks
-of run 41 (scan flush, clock report, SLVT share, lane slack, unclocked
-registers in the flow session and on the final database in both modes,
-floorplan rules, four-state reset) are listed in the run record.
+The figures are in `runs/signoff.csv` (run 42's `--record`; run 45's wrote
+the same). The own checks of run 41 (scan flush, clock report, SLVT share,
+lane slack, unclocked registers in the flow session and on the final
+database in both modes, floorplan rules, four-state reset) are listed in the
+run record, and run 44 gave the same 145 passes.
 
 ## Release
 
@@ -142,6 +148,12 @@ only for `make model`.
 - The detailed route takes about 1 h 35 min and 25.6 GB at 12 threads (runs
   37 and 41; 1 h 51 min in run 41 beside other work), so two routes do not
   fit in the machine's 47 GB at once.
+- The skip run holds a skip for one cycle when its retire would meet the
+  previous descriptor's retire, which no port shows. The bench sweeps the
+  start of the skipping packet over 13 cycles around one PRB time, and that
+  the window holds the one cycle that reaches the hold was seen only with a
+  print in a scratch copy of the RTL. The skip run runs in sign-off with
+  one seed. See the [record of runs 44 and 45](runs/2026-12-27-skip-retire.rst).
 - Mutants: 29 of 30 and 20 of 20 caught. The survivor is bit 31 of the
   read-only event counters, which needs 2^31 events. The unit bench
   `tests/counter_wrap` reaches it through a simulator deposit. The top-level
