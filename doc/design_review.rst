@@ -121,7 +121,10 @@ S1 to S6 from the second.
      - ``test=skip``, reset between packets and staggered groups, three
        core resets with the groups apart, one of which only dropped beats
        reveal, and PRBs skipped as the last of the only queued descriptor,
-       whose slots must be freed.
+       whose slots must be freed and whose set must then take a new weight
+       packet at once. The same after a last PRB skipped while the PRB
+       before it is computed, and at each cycle around the end of the
+       previous descriptor's rounds.
    * - S3
      - Handshake outputs that fall asynchronously with ``core_rst_n`` reach
        the neighbours' stream registers at an arbitrary point of the cycle.
